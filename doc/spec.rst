@@ -1,0 +1,231 @@
+Samoa-ROI specification
+=======================
+
+Samoa-ROI takes the zero-suppressed hits of one DEPFET module (768 rows by 256 columns, read by
+rolling shutter in 192 row groups of four rows, one frame every 20 us), keeps the last three
+frames in an SRAM ring, and for each trigger sends the hits of one integration period that fall
+inside the trigger's regions of interest. A trigger at row group T of frame N covers groups T to
+191 of frame N and groups 0 to T - 1 of frame N + 1. The block is implemented flat in IHP SG13G2
+at 113 MHz (8.8496 ns). A second revision is taken to 117.5 MHz (8.5106 ns) by timing ECO on the
+routed 113 MHz database, so the RTL is pipelined for 117.5 MHz from the start.
+
+What is seen at the ports and registers is given in the interface note. This note gives the
+units, the pipeline and the sizes that follow from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``hit_input``
+     - registers the four links at the pins and decodes hits and markers (W0)
+   * - ``frame_writer``
+     - checks group order, compacts up to four hits a cycle (W1), writes at most two words a
+       cycle (W2), closes groups, writes the pointer tables, owns the row pointer
+   * - ``bank_slice`` (x12)
+     - per-bank grant, address and mask selection, SRAM, return capture and return bus stage
+   * - ``pointer_tables``
+     - three 256x32 tables with their tag registers, writer priority over the gather
+   * - ``trigger_input``
+     - registers trigger beats at the west pins and carries them to the center
+   * - ``roi_store``
+     - three rectangle sets of ``ROI_COUNT`` entries, loaded in start-row order, trigger refusal
+   * - ``stitch_gather``
+     - trigger queue, frame lookup, the walk from start to end address, the same-cycle stall on
+       the row pointer, read issue with a three-word look-ahead, reorder, output credits
+   * - ``roi_filter``
+     - two hits a cycle against every rectangle of the event's set, in two stages
+   * - ``output_packer``
+     - packs kept hits two a beat, completes the trailer, output buffer, ``evt_*`` port
+   * - ``reg_port``
+     - ``reg_clk`` side of the register handshake
+   * - ``reg_bank``
+     - configuration, status and counters in the core domain
+   * - ``ring_ram``, ``table_ram``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - wrappers of the SRAMs, the integrated clock gate, synchronizers and reset synchronizers
+
+``ROI_COUNT`` is the top-level sizing parameter. It changes neither throughput nor latency.
+
+Ring addressing
+---------------
+
+The ring holds 12,288 hits in 6,144 words of two, in twelve 512x64 banks, which is three frames of
+the 4,096-hit maximum. Hit address ``a`` lies in word ``a / 2``, in the low half when ``a`` is even.
+Word ``w`` lies in bank ``w mod 12``, row ``w / 12``. Both the writer and the gather keep an
+address as the record (lap, row, bank, half) and step it with counters, so no unit divides. The
+address wraps after row 511 of bank 11, and the lap bit toggles there. Two addresses with equal
+(row, bank, half) are the same place; the lap bit tells whether the writer is a full ring ahead.
+
+Bank ``b`` lies in column ``b / 2`` of the south row when ``b`` is even and of the north row when
+``b`` is odd. Consecutive words alternate between the rows, so the writer's even lane runs along
+the south row and its odd lane along the north row.
+
+Pointer tables
+--------------
+
+The writer takes the three tables in turn with its own counter (0, 1, 2) at each frame boundary.
+It never derives a table from the frame tag, since 16 tags do not divide by three. At the boundary
+the table is opened: its tag register gets the new frame tag, valid, the frame's start address,
+and cleared damaged and truncated bits, before the new frame's first hit is written.
+
+An entry (one per group, 0 to 191) is written in the cycle after the group's last word is written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:17]
+     - end address of the group (lap, row, bank, half), which is the start of the next group
+   * - [16:4]
+     - hits stored in the group
+   * - [3]
+     - truncated: hits of this frame were dropped in this group or an earlier one
+   * - [2:0]
+     - 0
+
+The entries hold ends rather than starts, so the two addresses of an event come from entries of
+group T - 1 (or from the tag registers' start addresses for T = 0):
+
+- start S = end of (N, T - 1), or the start address of frame N when T = 0
+- end E = end of (N + 1, T - 1), or the start address of frame N + 1 when T = 0
+
+The gather reads an entry only for a group that the row pointer shows closed. The writer wins a
+table in a cycle in which both use it, and the gather retries.
+
+Row pointer
+-----------
+
+The row pointer holds the frame tag and the last closed group and that group's end address. It
+is updated in the same cycle as the group's table entry, so every hit before its end address is
+in the SRAM. It is not valid until the first group after synchronization closes. A damaged frame
+leaves the row pointer at its last closed group until the next stored frame closes its group 0.
+Since the ring addresses continue across the gap, the hits before the end address stay contiguous.
+
+Writer pipeline
+---------------
+
+- W0 (``hit_input``): link words registered at the pins.
+- W1: order checks, dropping past 4,096 hits, and compaction of the cycle's valid hits in link
+  order behind any hit held from the cycle before. The banks the writer takes in the next cycle
+  are known here and given to the gather.
+- W2: at most two words a cycle, one on the even lane and one on the odd lane, written to two
+  consecutive banks. A word with one hit written so far is held in W1 and written when its
+  partner arrives.
+
+A group closes when every link has given its marker for it and its last hit has been written.
+When the group ends on an odd address, the held hit is written as a low half-word (mask bits
+[31:0]), whatever the group's count, and the next group's first hit rewrites the whole word from
+the held copy. The entry and the row pointer are updated in the cycle after the last word.
+
+Bank access
+-----------
+
+Each cycle every ``bank_slice`` grants its bank to the writer lane of its parity if that lane
+addresses it, else to the gather's read. The writer's lane registers and the gather's read request
+register sit at the center and drive all twelve slices directly, so the grant is decided and
+applied in the cycle of the request. The gather never asks for a bank that the writer takes in
+the same cycle; a slice asserts this.
+
+Read path
+---------
+
+Counted from the cycle in which a read is presented to a bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - request register drives the bank; the SRAM latches at the end of the cycle
+   * - 1
+     - SRAM access; DOUT captured in the slice's return register beside the pins
+   * - 2
+     - return bus (OR of the twelve return registers, each zero unless it holds a read) to the
+       center, reorder of words read ahead, capture in the gather
+   * - 3
+     - ``roi_filter`` stage A: row and column compares for both hits against every rectangle
+   * - 4
+     - ``roi_filter`` stage B: reduction to a keep bit per hit
+   * - 5
+     - ``output_packer`` compaction
+   * - 6
+     - output buffer register drives ``evt_data``
+
+That is 7 cycles, within the requirement of 8. The return capture sits at the bank because the
+SRAM's clock-to-output takes 76% of the 113 MHz period, so no wire can share its cycle.
+
+Gather
+------
+
+Triggers wait in a queue of three entries, one for each rectangle set, and are served in order.
+For the trigger at the head the gather:
+
+1. checks the range: T at most 191, the writer synchronized, and N - W in -2 to +1 (modulo 16),
+   where W is the frame being written. Otherwise the event is a header and a trailer with the
+   out-of-range flag.
+2. waits until frame N + 1 has started (its table is open) or is known missed.
+3. finds N and N + 1 among the three tag registers. A missing N gives out of range, a damaged N
+   gives an event with the link-error flag and no hits.
+4. reads S and E from the tables (or tag registers for T = 0), each once its group has closed.
+5. reads the words from S to E, issuing at most one read a cycle.
+6. sends the trailer once every word has been issued.
+
+The read bound is the row pointer's end address, compared with the gather's next address in the
+same cycle, and that compare gates the next-address register. A word whose low half is closed and
+whose high half is not is read for its low half, and read again for the high half. Until E is
+known, the bound applies only while the row pointer is before (N + 1, T - 1) or at it.
+
+Look-ahead. In W1 the writer tells which banks it takes in the next cycle (at most two,
+consecutive). The gather keeps its next three readable words and issues the oldest whose bank is
+free, so one of three consecutive words is always free. The reorder stage in cycle 2 holds at most
+two words read ahead and passes the words on in ring order. Each word carries its rectangle set and
+the halves that belong to the event.
+
+Overwrite. The gather compares the writer's next write address with its own oldest unread address
+every cycle. If the writer is a full ring ahead (same place, other lap), or the table of frame N is
+reopened before S was read, the event ends at once with the overwritten flag.
+
+Output credits. The output buffer holds 16 beats. The gather keeps a credit count that starts at
+16. It takes one credit for each word read, and three when it starts an event (header, trailer,
+and the beat that flushes an unpaired hit). The packer returns one credit for each beat that
+leaves the buffer and one for each reserved beat that was not needed (a word whose hits were all
+dropped, or a word that completed no beat, or an unused flush). The gather issues a read only with
+a credit in hand, so the read pipeline never stalls, and a low ``evt_ready`` stops only the gather.
+
+Front end. In a quiet window (no link traffic and no event in progress) the first read of an event
+is presented a fixed number of cycles after the trigger's last beat at the pins. That number, the
+front-end latency, is subtracted from the measured trigger-to-first-hit latency to give the read
+latency of the read path above.
+
+ROI filter
+----------
+
+A hit is kept when it lies in at least one rectangle of its own event's set, bounds inclusive.
+Rectangles are inserted into their set in start-row order as they arrive, one a cycle, and kept in
+that order. Every word carries its set, so an event that starts in the group where the last one
+ended uses its own rectangles. Both hits of a word are tested exactly, on row and column.
+
+Output packer
+-------------
+
+The packer passes the header beat, packs kept hits two a beat in order, flushes an unpaired last
+hit with a zero high half, completes the trailer with the hit count, and writes the beats into the
+output buffer, whose head drives ``evt_*``. It releases the event's rectangle set when it writes the
+trailer.
+
+Register port
+-------------
+
+The ``reg_clk`` side captures the command in holding registers (no reset) when it takes a request,
+and raises a request level. The core synchronizes the level, makes the access, captures the read
+data in a holding register (no reset) and raises an acknowledge level. The ``reg_clk`` side
+synchronizes that level, copies the read data to ``reg_rdata`` and raises ``reg_ack``. The
+``reg_clk`` side raises a new request only while its synchronized acknowledge is 0, and drives
+``reg_ack`` only in its acknowledge state, so a stale acknowledge never answers a new request. It
+also synchronizes the core's running status and accepts an acknowledge only while the core is
+running, so data cleared by a core reset is never taken.
