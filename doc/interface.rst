@@ -311,8 +311,8 @@ Resets
 
 ``rst_n`` clears the whole core domain: the ring and table state, rectangle sets, triggers waiting,
 the output buffer, the counters and CONTROL. While it is low and until the next frame boundary,
-hits are ignored. Triggers are ignored while it is low and refused until the block has
-synchronized. ``evt_valid`` is 0 during the reset. An event that was on the stream ends without
+hits are ignored. Triggers are ignored while it is low. A trigger accepted before the block has
+synchronized gets an out-of-range event. ``evt_valid`` is 0 during the reset. An event that was on the stream ends without
 its trailer, so the event builder must share ``rst_n`` or drop beats until the next header
 (``evt_data[63:62]`` = 10).
 
