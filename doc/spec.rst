@@ -229,3 +229,83 @@ synchronizes that level, copies the read data to ``reg_rdata`` and raises ``reg_
 ``reg_ack`` only in its acknowledge state, so a stale acknowledge never answers a new request. It
 also synchronizes the core's running status and accepts an acknowledge only while the core is
 running, so data cleared by a core reset is never taken.
+
+Throughput
+----------
+
+A frame brings at most 4,096 hits, and one event a frame must be served. The gather reads one
+word (two hits) a cycle, so a full event takes 2,048 reads. A frame lasts 20 us, which is 2,260
+cycles at 113 MHz and 2,350 at 117.5 MHz, so the budget for start-up and lost cycles is 212
+cycles at the base clock.
+
+- The writer takes at most two consecutive banks a cycle. Of three consecutive words, at least one
+  lies in a free bank, so the look-ahead issues a read in every cycle in which three words are
+  readable. No writer pattern costs a read cycle.
+- The event start costs the front end, two table reads and the first read, about 20 cycles.
+- The output buffer drains one beat a cycle, so with ``evt_ready`` high the credits never stop
+  the gather. The credit loop (read issue to beat leaving the buffer) is 8 cycles, and 16 credits
+  cover it with room for the three event credits.
+
+An event therefore takes about 2,070 cycles, within 2,260. The testbench's workload run measures
+it as the cycles from a trigger's last beat to its trailer, under the worst writer patterns, and
+prints it as ``FIGURE event_cycles``. The same run prints ``FIGURE read_latency_cycles``, the
+trigger-to-first-hit latency in a quiet window less the front-end latency, which must be at most 8.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - ``core_clk``
+     - ``clk``
+     - 8.8496 ns (8.5106 ns in the ECO revision)
+     - ``func``
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 50 ns
+     - ``func``
+   * - both
+     - ``clk``, ``reg_clk``
+     - 40 ns
+     - ``shift``
+
+The clocks are asynchronous. The only crossings are the register handshake (request, acknowledge
+and core-running levels through two-flop synchronizers, command and read data held stable and
+qualified by them) and the two reset pins, each through its own reset synchronizer.
+
+Each reset is asserted asynchronously and released on the second edge of its clock. The minimum
+length of both is 200 ns, four ``reg_clk`` periods, derived as follows:
+
+- ``rst_n`` clears ``core_running``. The register side sees that level through a two-flop
+  synchronizer, which needs up to two ``reg_clk`` periods plus one for the level to be sampled,
+  and the core needs two cycles to leave reset. Three periods are enough, and we take four so
+  that every core reset is seen on the register side as a low level for at least one period.
+- ``reg_rst_n`` clears the request level. The core sees it through its synchronizer in three core
+  cycles, well inside four ``reg_clk`` periods, which also cover the register side's own reset
+  synchronizer.
+
+Modes
+-----
+
+``func`` has ``test_mode`` and ``scan_en`` at 0. ``shift`` has both at 1 and both clocks at 40 ns.
+In test mode the reset synchronizers are bypassed by the pins, every clock gate is opened by
+``scan_en``, and the SRAMs are disabled. The scan chains are stitched in the layout flow: chains 0
+to 7 on ``core_clk`` and chain 8 on ``reg_clk``, so no chain crosses a clock.
+
+Limits and errors
+-----------------
+
+- Hits past 4,096 in a frame are dropped and counted. The table's truncated bit and each entry's
+  cumulative truncated bit carry the fact to the events that cover the frame.
+- A link error marks the open frame's table damaged. The writer stores nothing until the next
+  frame boundary, and frames that pass meanwhile get no table.
+- A trigger is refused when all three rectangle sets are held or trigger enable is 0. It is
+  counted and gives no event.
+- The event ends at once with the overwritten flag when the writer takes a place that the event
+  has not read yet (same place, other lap) or reopens the table of its frame N before the event
+  read S. This is the outcome of a long low ``evt_ready``.

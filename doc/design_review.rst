@@ -1,0 +1,147 @@
+Samoa-ROI design review
+=======================
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through
+it. A second reading of the plan added the cases S1 to S5. Each row gives the failing case, how
+serious it is, the fix now in the specification, and the bench run, model or flow run that covers
+it. Bench runs are named as in the test plan (``+test=NAME``), and models as in the model notes.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - A plain retry of a refused read locks the gather onto the writer's bank. With one link at
+       full rate a 4,096-hit event takes about 3,170 cycles, against 2,260.
+     - The writer shows its next banks at W1, and the gather issues the oldest of its next three
+       readable words whose bank is free. The reorder stage puts them back in order.
+     - ``workload`` (FIGURE event_cycles under the worst writer patterns), model
+       ``gather_pipeline``
+   * - R2
+     - The half-word write keyed on the group's count loses or never writes a hit when a group
+       starts at an odd address.
+     - Every close with an odd end address writes the held hit as a low half-word. The next
+       group's first hit rewrites the whole word.
+     - ``halfword``
+   * - R3
+     - The same-cycle gate opened before the closed group's entry was written, and prefetch read
+       stale entries of the frame three back.
+     - The row pointer carries the last closed group's end address. Entries are read only for
+       closed groups, and a prefetched entry whose tag has changed is dropped.
+     - ``realtime``, models ``ring_messages`` and ``gather_pipeline``
+   * - R4
+     - Tables chosen by frame tag modulo 3 overwrite a table one frame back at the tag wrap.
+     - The writer takes the tables in turn with its own counter, and the gather matches tags.
+     - ``realtime`` (more than 16 frames), model ``ring_messages``
+   * - R5
+     - ROI membership recomputed only on a group change uses the last event's rectangles for the
+       first hits of the next event.
+     - Every word carries its rectangle set, and the filter tests each hit on its own row and
+       column. No change condition is left.
+     - ``realtime`` (T(k+1) = T(k) - 1, empty groups at the boundary)
+   * - R6
+     - A damaged frame left the rest of its table stale, so an event waiting on it hung or read
+       the next frame's hits as its own.
+     - The table's damaged bit ends every event that still needs an entry of that frame, with
+       the link-error flag. A frame with no table is out of range.
+     - ``link_errors``
+   * - R7
+     - The ECO revision's clock entry would never bind, since the locked 113 MHz entry comes
+       first.
+     - The ECO configuration states its own goals (period at most 8.5106 ns, at most 4% of
+       instances touched) and keeps the locked 0.2655 ns of setup uncertainty.
+     - ECO sign-off run (not yet built)
+   * - S1
+     - Two rectangle sets lose triggers at one event per frame. Triggers (N, 191), (N+1, 100),
+       (N+2, 40) with N+1's hits in a late burst hold both sets when the third arrives.
+     - Three rectangle sets and three trigger queue entries.
+     - ``realtime``
+   * - S2
+     - A lost group-191 marker leaves the next frame without a table, so an event for the
+       damaged frame waits until the 4-bit tag recurs.
+     - An event whose frame N + 1 is damaged or was skipped ends with the link-error flag once
+       it has read every closed group.
+     - ``link_errors``
+   * - S3
+     - The output credit rule is one beat short when two events meet under backpressure and the
+       packer holds an unpaired hit.
+     - Each event takes three credits (header, trailer and a flush beat), each word one, and the
+       packer returns every credit that was not needed.
+     - ``limits`` (odd event followed by another under a low ``evt_ready``), model
+       ``gather_pipeline``
+   * - S4
+     - A core reset clears read data that the register side is about to sample, and a register
+       reset clears a command that the core is sampling.
+     - Command and read-data holding registers have no reset and load only when the handshake
+       allows. The register side takes an acknowledge only while the core is running.
+     - ``resets``
+   * - S5
+     - A full ring (three frames of 4,096 hits) looks empty to the gather, so a late event for
+       (N, 0) stalls and then loses its hits.
+     - A lap bit on every ring address, used in the read bound and overwrite compares.
+     - ``realtime`` (full ring, late trigger), models
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - R8
+     - SRAM pin figures were misquoted. Hold binds at the slow corner at the banks beside the
+       center gap.
+     - About 550 delay cells are planned in those bank slices, and hold is repaired at both
+       corners.
+     - hold repair after the clock tree (not yet run)
+   * - R9
+     - A two-entry skid buffer allows two reads in eight cycles.
+     - Output buffer of 16 beats with exact credits.
+     - ``workload``, ``limits``
+   * - R10
+     - "(N+1, T-1)" is group 255 for T = 0.
+     - The event is the range S to E, taken from the frame start addresses for T = 0.
+     - ``random`` (T = 0, 1, 191)
+   * - R11
+     - A start address would need a divide by 12.
+     - Entries hold the group's end as (lap, row, bank, half), and both sides step counters.
+     - ``random``
+   * - R12
+     - A workload trigger placed late meets table reuse.
+     - The workload places each trigger right after the burst that completes its second frame.
+     - ``workload``
+   * - R13
+     - Frame N+3 overwrote frame N before any state marked it stale.
+     - The table is reopened at the frame boundary before the first hit, and the gather checks
+       the ring distance with lap bits every cycle.
+     - ``limits`` (long low ``evt_ready``)
+   * - R14
+     - A short core reset during a register transfer repeats a write and leaves a stale
+       acknowledge.
+     - Both resets last at least 200 ns. The register side raises a request only while its
+       synchronized acknowledge is 0, and drives ``reg_ack`` only in its acknowledge state.
+     - ``resets`` (minimum length in each cycle of a transfer)
+   * - R15
+     - A core reset mid-event leaves a frame without a trailer.
+     - The interface note states it, and headers are marked so the event builder can
+       resynchronize.
+     - interface note, Resets
+   * - R16
+     - The locked cell count is twice the plan.
+     - Kept as a ceiling. The project tracks the count against 31,000 in its run records.
+     - runs table
+   * - R17
+     - An outline from area alone barely held the bank rows.
+     - The rows set the width, the area sets the height, and the ratio is checked afterwards.
+     - floorplan note, floorplan check
