@@ -144,7 +144,11 @@ or first column above its last column, contains no hit.
 The block holds three rectangle sets. A header that arrives while all three are held by events
 not yet finished, or while trigger enable is 0, is refused. A refused trigger is counted and gives
 no event, so the event builder sees a gap in trigger numbers. A set becomes free in the cycle after
-its event's trailer is written to the output buffer, so a header in that same cycle is refused.
+its event's trailer is written to the output buffer, so a header that reaches the set store in
+that same cycle is refused. Headers reach the store three cycles after the pins. Since the buffer
+cannot be seen at the pins, a header that arrives while three accepted triggers have no trailer
+transferred yet may be accepted or refused. With fewer outstanding it is always accepted while
+trigger enable is 1.
 
 Events
 ------
@@ -304,7 +308,8 @@ and a write to it is acknowledged and ignored.
 
 Counters are 32 bits and wrap. A write loads the written value, and an increment in the same core
 cycle is added to it, so no count is lost. A write of CONTROL takes effect in the next core cycle.
-Status registers read the state of the core cycle in which the read is made.
+Status registers read the state of the core cycle in which the read is made. The event stream
+counters (EVENTS_SENT, EVENTS_FLAGGED, HITS_SENT) count a transfer one core cycle after it.
 
 Resets
 ------
@@ -315,6 +320,9 @@ hits are ignored. Triggers are ignored while it is low. A trigger accepted befor
 synchronized gets an out-of-range event. ``evt_valid`` is 0 during the reset. An event that was on the stream ends without
 its trailer, so the event builder must share ``rst_n`` or drop beats until the next header
 (``evt_data[63:62]`` = 10).
+
+A trigger must not be in progress when ``rst_n`` rises, because its remaining beats would be
+taken as a header.
 
 ``reg_rst_n`` clears the register clock side: ``reg_ack`` and ``reg_rdata`` go to 0. A register
 write that the core had already seen is completed in full, and its acknowledge is discarded. A
