@@ -187,8 +187,19 @@ two words read ahead and passes the words on in ring order. Each word carries it
 the halves that belong to the event.
 
 Overwrite. The gather compares the writer's next write address with its own oldest unread address
-every cycle. If the writer is a full ring ahead (same place, other lap), or the table of frame N is
-reopened before S was read, the event ends at once with the overwritten flag.
+every cycle. The event ends at once with the overwritten flag when the writer is more than a full
+ring past the oldest unread hit, or when the table of frame N is reopened before E is known, or
+that of frame N + 1 before E is read. The writer at the same place one lap ahead has not yet taken
+that hit, since an address assigned at W1 is written at W2 and announced in advance, so a full ring
+of three 4,096-hit frames is read in full.
+
+Missed and damaged frames. The event waits while the writer is on frame N - 1 or N. It goes on
+when frame N + 1's table is open, or when the writer is on any other frame, in which case N + 1
+was missed. A damaged frame N ends the event at once with the link-error flag and no hits. When
+N + 1 is damaged or missed before group T - 1 closed, E is the end of the last group of N + 1
+that closed (or of N, if none did). The gather keeps a copy of the row pointer as it last stood in
+each frame for this, which relies on the writer raising a table's damaged bit no earlier than the
+row pointer update of the last group closed before the damage.
 
 Output credits. The output buffer holds 16 beats. The gather keeps a credit count that starts at
 16. It takes one credit for each word read, and three when it starts an event (header, trailer,
@@ -198,9 +209,16 @@ dropped, or a word that completed no beat, or an unused flush). The gather issue
 a credit in hand, so the read pipeline never stalls, and a low ``evt_ready`` stops only the gather.
 
 Front end. In a quiet window (no link traffic and no event in progress) the first read of an event
-is presented a fixed number of cycles after the trigger's last beat at the pins. That number, the
-front-end latency, is subtracted from the measured trigger-to-first-hit latency to give the read
-latency of the read path above.
+is presented 10 cycles after the trigger's last beat at the pins: three trigger input stages, the
+set store's trigger register, and six gather cycles for the range check, the two table reads and
+the first issue. A writer that holds the table port adds a cycle. This front-end latency is
+subtracted from the measured trigger-to-first-hit latency to give the read latency of the read
+path above.
+
+Reorder. Words carry a 3-bit order number, since the held and arriving words lie within five
+places of the next one due. Only the oldest of the three look-ahead words may be read for one
+half. The look-ahead's no-stall argument relies on each word being written at most twice and in
+order, which the writer keeps by never rewriting the held half-word on an empty group.
 
 ROI filter
 ----------
