@@ -36,7 +36,20 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=limits",
+      "+test=link_errors",
+      "+test=halfword",
+      "+test=realtime",
+      "+test=registers",
+      "+test=resets",
+      "+test=random +seed=3 +frames=40",
+      "+test=random +seed=4 +frames=40",
+      "+test=random +seed=5 +frames=40"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/samoa_roi_ref.sv",

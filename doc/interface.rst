@@ -171,10 +171,11 @@ of their triggers.
      - [31:0], [63:32]
      - first hit, second hit (as stored, so bit 31 and bit 63 are 0)
    * - trailer
-     - [63:62] = 11, [61:46], [45:33], [32:5] = 0, [4:0]
+     - [63:62] = 11, [61:46], [45:32], [31:5] = 0, [4:0]
      - trigger number, number of hits in the event, flags
 
-``evt_last`` is 1 on the trailer only. When an event has an odd number of hits, the high half of
+The hit count has 14 bits, because an event can hold up to 8,192 hits (frame N's hits all in
+groups T to 191 and frame N + 1's all before T). ``evt_last`` is 1 on the trailer only. When an event has an odd number of hits, the high half of
 its last data beat is 0. A beat is transferred in each cycle in which ``evt_valid`` and
 ``evt_ready`` are both 1. While ``evt_valid`` is 1 and ``evt_ready`` is 0, the beat holds.
 

@@ -41,7 +41,7 @@ module output_packer
   // PACKING
   logic        pending_valid;      // one kept hit waiting for its partner
   logic [31:0] pending_hit;
-  logic [12:0] hit_count;
+  logic [13:0] hit_count;
   logic [63:0] trailer_data;
   beat_t       first_beat;
   beat_t       second_beat;
@@ -50,7 +50,7 @@ module output_packer
   logic [31:0] next_pending_hit;
   logic        unused_credit;      // a reserved beat that will never be written
 
-  assign trailer_data = {filter_word.data[63:46], hit_count, filter_word.data[32:0]};
+  assign trailer_data = {filter_word.data[63:46], hit_count, filter_word.data[31:0]};
 
   // A trailer with a hit pending writes the flush beat and the trailer in the same cycle.
   assign second_beat.pair = 1'b0;
@@ -115,7 +115,7 @@ module output_packer
     if (header_word) begin
       hit_count <= '0;
     end else if (data_word) begin
-      hit_count <= hit_count + 13'(filter_keep[0]) + 13'(filter_keep[1]);
+      hit_count <= hit_count + 14'(filter_keep[0]) + 14'(filter_keep[1]);
     end
   end
 

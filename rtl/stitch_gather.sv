@@ -837,7 +837,7 @@ module stitch_gather
 
   assign flags = {head.dropped, flag_overwritten, flag_link_error, flag_truncated, flag_out_of_range};
   assign header_beat = {BEAT_HEADER, 2'b00, head.number, head.frame, head.group, head.rectangles, 26'd0};
-  assign trailer_beat = {BEAT_TRAILER, head.number, 13'd0, 28'd0, flags};
+  assign trailer_beat = {BEAT_TRAILER, head.number, 14'd0, 27'd0, flags};
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin

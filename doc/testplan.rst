@@ -1,0 +1,230 @@
+Samoa-ROI test plan
+===================
+
+The testbench ``samoa_roi_tb`` (``tb/samoa_roi_tb.sv``) drives the block at its pins only and
+checks every event frame and every register read against the reference model
+(``tb/samoa_roi_ref.sv``). The model is a package of classes that takes the link words, trigger
+beats and ``evt_ready`` values that the block samples, and predicts each event from them. Both were
+written from the interface note and the specification, without reading the units' RTL, so the bench
+is an independent check of the design.
+
+We run the bench in Verilator (``--binary --timing``), once for each entry of ``bench.plusargs`` in
+``design.json``. The core clock takes its period from ``+period_ns``, and ``reg_clk`` runs at 50 ns
+with a phase drawn from the seed. Every run starts with both resets low for 221 ns. A run ends with
+a line ``BENCH PASS`` or ``BENCH FAIL: N errors``, after the first 20 errors at most, and each
+run has a watchdog sized to its traffic.
+
+Bench structure
+---------------
+
+All inputs change on the falling edge of their clock, so the block samples them half a cycle later
+and the bench never races it. On the same falling edge the bench reads the event stream and hands
+the cycle's link words and trigger beats to the model, provided the core takes inputs at the next
+edge. A domain takes inputs from the third rising edge after its reset pin rises, as the interface
+note states.
+
+Stimulus comes from three queues that the scenarios fill: link cycles, trigger beats, and the
+``evt_ready`` setting (a percentage and a low period). A frame is laid out on the links by group
+sizes and a shape:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Link traffic
+   * - full
+     - every link carries a hit or a marker in every cycle
+   * - every n-th cycle
+     - four hits in one cycle, then n - 1 idle cycles, markers in the idle cycles
+   * - 1.5 a cycle
+     - links 0 and 1, then link 2, in turn
+   * - one link
+     - one link at full rate, the others send only markers
+   * - random
+     - each link busy with a given probability, markers at random delays
+
+No link sends a word of group g + 1 before every link has sent its marker for group g. Marker bits
+[18:0] and header bits [1:0] carry random values, since the block must ignore them.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Check
+   * - event order
+     - headers come in trigger order. Triggers skipped before a header were refused.
+   * - header
+     - trigger number, frame tag, group and rectangle count as received, reserved bits 0
+   * - data beats
+     - the kept hits of the range, in ring order, two a beat, with the high half 0 after an odd
+       count
+   * - trailer
+     - trigger number, hit count equal to the hits sent, flags as predicted, reserved bits 0,
+       ``evt_last`` on the trailer only
+   * - stream
+     - a beat holds while ``evt_valid`` is 1 and ``evt_ready`` is 0, and ``evt_valid`` is 0 during
+       a core reset
+   * - registers
+     - every read is checked against the model, and ``reg_ack`` never rises without a request
+   * - register reset
+     - ``reg_ack`` and ``reg_rdata`` are 0 while ``reg_rst_n`` is low
+
+Where the interface note leaves the outcome to timing, the bench checks bounds. The block sees the
+pins up to 24 core cycles late (link registers, writer stages, trigger pipeline, register
+synchronizers), and every window below reaches that far back.
+
+- A refusal is legal only while the trigger enable may be 0, or while three earlier triggers have
+  no trailer transferred when the header arrives at the pins.
+- An event is out of range when its frame distance or the synchronization is out of range for
+  every writer frame between the header's arrival and the event's header on the stream. When both
+  are possible, both outcomes are taken.
+- An event with the overwritten flag carries a prefix of its hits. The flag is legal only once
+  the writer has stored the hit a full ring past the event's start address, or has opened the
+  third frame after frame N, before the trailer.
+- An event whose frame N + 1 was damaged before group T - 1 closed carries every hit of the groups
+  that closed at least 24 cycles before the damage, and no hit of the damaged group.
+- A register value must be one that the model held between 24 cycles before the request and the
+  acknowledge. Counters are checked against that range, shifted by any value written, and
+  STATUS is checked field by field.
+
+The model also follows these readings of the interface note, which the bench therefore checks:
+
+- After ``rst_n`` the ring address starts at 0, and the first stored frame takes table 0.
+- After a damage the next stored frame starts at the end address of the damaged frame's last
+  closed group. Hits stored in the open group still count in HITS_WRITTEN.
+- While the block resynchronizes after a damage, ``synchronized`` stays 1 and the frame being
+  written stays the damaged frame.
+- At a frame boundary the table being opened may read as not valid for a few cycles.
+- An out-of-range event carries only the out-of-range and rectangles-dropped flags.
+- A write to ID, STATUS or ROW_POINTER is acknowledged and ignored.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Core cycles
+   * - ``+test=workload``
+     - 17 frames in 20 us slots (2,260 cycles at 113 MHz), each ending 40 cycles before its slot
+       ends. Frames of 4,096 hits at full rate alternate with the writer's worst patterns:
+       four hits every second and every third cycle, 1.5 hits a cycle, one link at full rate, and
+       groups of 1 to 62 hits. One trigger a frame, for (N, T) right after the burst that
+       completes frame N + 1, with an all-inclusive rectangle alone or among 31 random ones. T is
+       moved on where needed, so that no event holds more than 4,096 hits. Then one trigger in a
+       quiet window for the read latency. This run also gives the activity for power.
+     - 43,000
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - 18 frames of random group sizes (empty and odd groups), shapes and gaps, one frame in 12
+       over 4,096 hits and one in 16 with one of the six link errors below. Triggers for frames
+       two behind to one ahead, a few far outside, T of 0, 1, 191, over 191 and random, 0 to 40
+       rectangles (some empty), count fields that differ from the beats, gaps between beats.
+       ``evt_ready`` high, random or low for up to 4,000 cycles. Register reads and writes
+       throughout.
+     - 35,000 to 45,000
+   * - ``+test=limits``
+     - a frame of 4,222 hits and the truncated flag for events that cover it, 40 rectangles, count
+       fields of 5 and 63, T of 192 and 255, frame tags 3 and 8 behind and 2 and 7 ahead, one
+       ahead (served), three events held by a low ``evt_ready`` and two triggers that must be
+       refused, a low ``evt_ready`` over five full frames (overwritten flag required), and eight
+       pairs of events under 30% ``evt_ready``, each pair led by an event of one or a few hits.
+     - 48,000
+   * - ``+test=link_errors``
+     - a trigger before synchronization and one for the frame before the first stored frame.
+       Then, each after a good frame and with an event waiting on it: a dropped marker, a marker
+       with a wrong tag, a hit two groups ahead, a hit from a link that has ended its group, a
+       repeated marker, and a lost marker of group 191 (the next frame has no table). Events for
+       damaged and missed frames, then the counters, STATUS and ROW_POINTER.
+     - 12,300
+   * - ``+test=halfword``
+     - five frames of groups of 3, 2, 1 and 0 hits, in five shapes, with up to 12 idle cycles
+       between groups, and triggers (N, 150), (N, 1) and (N, 191) sent while frame N + 1 is
+       written, so the gather waits on the writer at odd and even addresses.
+     - 8,000
+   * - ``+test=realtime``
+     - 20 frames through the tag wrap. Every second frame brings a pair (N, 40), (N + 1, 39)
+       with rectangles of their own, sent as frame N + 1 starts, and every fourth frame has
+       groups 38 to 40 empty. The other frames bring (N, 150) and (N, 121), sent while frame
+       N + 1 is written. Then (N, 191), (N + 1, 100), (N + 2, 40) with frame N + 1's 4,096
+       hits in a burst at the end of its slot (all three served), and a full ring of three
+       frames of 4,096 hits with a late trigger for (N, 0) that must return all its hits.
+     - 36,500
+   * - ``+test=registers``
+     - reset values of every register and of unmapped addresses, SCRATCH and CONTROL patterns,
+       writes to read-only and unmapped addresses, STATUS and ROW_POINTER during a frame,
+       counters against the traffic, a trigger refused with trigger enable 0, a set held by a
+       waiting event, counter writes in a quiet window, across the wrap, and meeting increments
+       under full traffic.
+     - 12,000
+   * - ``+test=resets``
+     - each reset alone in mid-traffic, both together and 73 ns apart, all at 200 ns and from a
+       random point of random traffic. A trigger on the second edge after ``rst_n`` (ignored) and
+       on the third (out of range), markers on the third edge (synchronize), register requests
+       in the first cycle after each reset and during ``reg_rst_n``. Each reset asserted in each
+       of the first nine ``reg_clk`` cycles of a read and of a write.
+     - 26,500
+   * - ``+test=random +seed=3 +frames=40``, ``+seed=4``, ``+seed=5``
+     - as the random runs, over 40 frames
+     - 75,000 to 90,000
+
+The twelve runs take about 3 s together in Verilator on the RTL.
+
+Outcomes required by a scenario
+-------------------------------
+
+Besides the model's checks, some runs require an outcome that the bounds above would allow either
+way:
+
+- ``limits``: the two triggers sent while three events are held by a low ``evt_ready`` are
+  refused, and the event left behind by five full frames has the overwritten flag alone.
+- ``link_errors``: the trigger before synchronization and the one for the frame before the first
+  stored frame are out of range, and every event for a damaged frame N, or for a frame N + 1
+  damaged before group T - 1 closed, carries the link-error flag alone.
+- ``realtime``: the three triggers one frame apart are served with no flag, and the late trigger
+  on a full ring returns 4,096 hits with no flag.
+- ``registers``: a waiting event holds a rectangle set, and a trigger sent with trigger enable 0
+  is refused.
+- ``resets``: a request that meets a core reset is acknowledged. When its acknowledge came before
+  the reset, a write was then cleared and a read returned the old value. When it came later than
+  three ``reg_clk`` periods after the reset began, a write is kept and a read returns the reset
+  value.
+
+Figures
+-------
+
+The workload run prints a line for each event (hits and cycles, and the writer's pattern during
+its read) and two figures that sign-off takes as goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Goal
+   * - ``FIGURE event_cycles``
+     - the largest, over the run's events, of the cycles from the cycle of the trigger's last beat
+       to the cycle in which the trailer is transferred
+     - at most 2,260
+   * - ``FIGURE read_latency_cycles``
+     - in the quiet window, the cycles from the trigger's last beat to the first data beat on
+       ``evt_data``, both counted, less the front-end latency (``FRONT_END_CYCLES`` in the bench)
+     - at most 8
+
+Both counts include their end cycles in the same way as the specification's read path, whose
+cycles 0 to 6 make 7. Every run prints its cycles, events, hits, refusals, register reads and
+flag counts.
+
+Not covered
+-----------
+
+- Test mode and scan shift. The bench holds ``test_mode`` and ``scan_en`` at 0.
+- A counter write that loses an increment made in the same core cycle. From the pins the bench
+  cannot tell that cycle from the one before, so such a fault passes the bounds.
+- The exact cycle of a refusal at the moment a set is freed, and the cycle-level timing of
+  STATUS fields.
+- Events of 8,192 hits, which the 13-bit trailer count cannot hold. No run builds one.
