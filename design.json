@@ -55,7 +55,7 @@
   "model": "tb/samoa_roi_ref.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/samoa_roi.sdc"]},
+  "flow": {"config": "flow/samoa_roi/config.mk", "sdc": ["constraints/samoa_roi.sdc"]},
   "goal": {"figure": "bench_event_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

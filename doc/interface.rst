@@ -137,7 +137,7 @@ consecutive cycles, but the triggers must not interleave.
      - first row, last row, first column, last column (bounds inclusive)
 
 The rectangle count is carried to the event header and is not checked against the beats. The
-first ``ROI_COUNT`` rectangles of a trigger are kept (32 in this revision). Further rectangles are
+first ``ROI_COUNT`` rectangles of a trigger are kept (18 in this revision). Further rectangles are
 dropped and set the rectangles-dropped flag. A rectangle whose first row is above its last row,
 or first column above its last column, contains no hit.
 
@@ -237,7 +237,7 @@ and a write to it is acknowledged and ignored.
    * - 0x00
      - ID
      - RO
-     - 0x53520120
+     - 0x53520112
      - [31:16] 0x5352, [15:8] revision 0x01, [7:0] ``ROI_COUNT``
    * - 0x01
      - CONTROL

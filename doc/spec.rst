@@ -47,7 +47,10 @@ Units
    * - ``ring_ram``, ``table_ram``, ``clock_gate``, ``sync_cell``, ``reset_sync``
      - wrappers of the SRAMs, the integrated clock gate, synchronizers and reset synchronizers
 
-``ROI_COUNT`` is the top-level sizing parameter. It changes neither throughput nor latency.
+``ROI_COUNT`` is the top-level sizing parameter. It changes neither throughput nor latency. Each
+rectangle costs about 670 logic cells (three sets of 37 bits and the filter's compares for two
+hits), and 18 rectangles come nearest to the planned 31,000 cells, so ``ROI_COUNT`` is 18. The
+counts at 16 to 48 are in the run records.
 
 Ring addressing
 ---------------

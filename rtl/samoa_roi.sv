@@ -2,7 +2,7 @@
 module samoa_roi
   import samoa_roi_pkg::*;
 #(
-  parameter int ROI_COUNT = 32
+  parameter int ROI_COUNT = 18
 ) (
   // CORE CLOCK AND RESET
   input  logic        clk,

@@ -7,7 +7,7 @@ package samoa_roi_ref;
   localparam int LINKS = 4;
   localparam int FRAME_HITS = 4096;
   localparam int RING_HITS = 12288;
-  localparam int ROI_COUNT = 32;
+  localparam int ROI_COUNT = 18;
   localparam int SETS = 3;
   localparam int TABLES = 3;
 
@@ -26,7 +26,7 @@ package samoa_roi_ref;
   localparam bit [7:0] REG_SCRATCH = 8'h04;
   localparam bit [7:0] REG_COUNTERS = 8'h10;
   localparam int COUNTERS = 9;
-  localparam bit [31:0] ID_VALUE = 32'h5352_0120;
+  localparam bit [31:0] ID_VALUE = 32'h5352_0112;
 
   localparam int HITS_WRITTEN = 0;
   localparam int HITS_TRUNCATED = 1;
