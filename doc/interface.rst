@@ -329,8 +329,10 @@ taken as a header.
 write that the core had already seen is completed in full, and its acknowledge is discarded. A
 write that it had not seen is never made. No access is made in part.
 
-A request that meets a core reset waits without acknowledge and is carried out once the core
-has left reset. A request made while ``reg_rst_n`` is low, or in the cycle it rises, waits until
+A request that meets a core reset is carried out once the core has left reset. If the core had
+made the access just before the reset, the request may instead be acknowledged within two
+``reg_clk`` cycles of ``rst_n`` falling, with the value read before the reset, because the
+acknowledge level is already in the synchronizer. A request made while ``reg_rst_n`` is low, or in the cycle it rises, waits until
 the port has left reset and is then carried out.
 
 Both resets must be held low for at least 200 ns (four ``reg_clk`` periods), so that the register

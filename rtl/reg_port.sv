@@ -67,7 +67,9 @@ module reg_port (
   end
 
   // COMMAND HOLDING REGISTERS
-  // No reset, because a port reset must leave a command that the core may still be making.
+  // No reset, because a port reset must leave a command that the core may still be making. They
+  // can load during a port reset, but a new command reaches them a reg_clk period after the reset
+  // falls at the earliest, when the core has long finished any access it had seen.
   always_ff @(posedge reg_clk) begin
     if (take) begin
       command_write <= reg_write;

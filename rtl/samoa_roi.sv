@@ -175,15 +175,21 @@ module samoa_roi
   logic [63:0]                   return_bus;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    write_request_t write_lane;
+    logic [63:0]    return_data;
+
+    assign write_lane = (bank % 2 == 0) ? write_even : write_odd;
+    assign bank_return[bank] = return_data;
+
     bank_slice #(
       .BANK (bank)
     ) u_bank_slice (
       .clk          (clk),
       .rst_n        (core_rst_n),
       .test_mode    (test_mode),
-      .write_lane   ((bank % 2 == 0) ? write_even : write_odd),
+      .write_lane   (write_lane),
       .read_request (read_request),
-      .return_data  (bank_return[bank])
+      .return_data  (return_data)
     );
   end
 
