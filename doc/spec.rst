@@ -69,10 +69,13 @@ the south row and its odd lane along the north row.
 Pointer tables
 --------------
 
-The writer takes the three tables in turn with its own counter (0, 1, 2) at each frame boundary.
-It never derives a table from the frame tag, since 16 tags do not divide by three. At the boundary
-the table is opened: its tag register gets the new frame tag, valid, the frame's start address,
-and cleared damaged and truncated bits, before the new frame's first hit is written.
+The writer takes the three tables in turn with its own counter (0, 1, 2) at each frame boundary,
+starting with table 0 after reset. It never derives a table from the frame tag, since 16 tags do
+not divide by three. The open takes two cycles. In the first the table's tag register becomes not
+valid, with the new tag and cleared damaged and truncated bits, which is one cycle before the new
+frame's first word can be written. In the second it becomes valid with the frame's start address,
+which the tables take from the entry written in the cycle after the open (group 191 of the previous
+frame), or else from the last entry written. The open itself carries no address.
 
 An entry (one per group, 0 to 191) is written in the cycle after the group's last word is written:
 
@@ -119,10 +122,26 @@ Writer pipeline
   consecutive banks. A word with one hit written so far is held in W1 and written when its
   partner arrives.
 
+Cycle timing, counted from the cycle p in which a word is at the pins: the decoded word in p+1,
+the look-ahead banks, the next write address and the writer's frame in p+2, the write lanes in p+3
+(the SRAM writes at the end of p+3), and the table entry, row pointer and damage or truncation
+pulses in p+4. From the last marker of a group to the row pointer update is four cycles.
+
 A group closes when every link has given its marker for it and its last hit has been written.
+A word of group g + 1 in the same cycle as the last marker of g damages the frame, since the open
+group is still g in that cycle. Errors take effect in link order within a cycle: hits on lower
+links of that cycle are stored and counted, the faulty word is not stored, and group-191 markers
+count towards the next boundary only on links after the faulty one.
 When the group ends on an odd address, the held hit is written as a low half-word (mask bits
 [31:0]), whatever the group's count, and the next group's first hit rewrites the whole word from
-the held copy. The entry and the row pointer are updated in the cycle after the last word.
+the held copy. An empty group that ends on an odd address does not rewrite that half-word. The
+entry and the row pointer are updated in the cycle after the last word.
+
+After a damaged frame the next stored frame starts at the end address of the damaged frame's last
+closed group, and the writer's next address steps back to it. When that address is odd, the held
+copy of the unpaired hit is stale, so the first new word writes only its high half. The writer's
+frame keeps the damaged frame's tag, and the writer stays synchronized, until the next frame
+starts.
 
 Bank access
 -----------
