@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.8496, "target_ns": 8.5106},
+    {"port": "clk", "period_ns": 8.8496, "target_ns": 8.8496},
     {"port": "reg_clk", "period_ns": 50.0, "target_ns": 50.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

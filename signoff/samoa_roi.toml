@@ -11,3 +11,41 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/samoa_roi.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/samoa_roi.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["command_request", "core_ack", "core_running"]
+reason = "register handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["command_write", "command_address", "command_wdata", "core_rdata"]
+reason = "command and read data held in holding registers from the request until the acknowledge, and taken only once the synchronized level has arrived"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass the reset synchronizers and drive the flip-flops directly"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in at the floorplan and the chains stitched after placement, with scan_en at 0 in functional mode"

@@ -1,0 +1,243 @@
+Samoa-ROI floorplan
+===================
+
+The block is a strip between the link receivers on its south side and the event builder on its
+north side. Twelve ring banks line the strip in two rows, with their pins facing a central
+channel that holds the logic. The three pointer tables sit in the middle of the channel, east of
+the center. The flow that builds it is ``make synth``, ``make floorplan`` and ``make place``,
+and ``make check-floorplan`` holds the placed database to the rules below.
+
+Outline
+-------
+
+The bank rows set the core width and the cell area sets its height. A row is two groups of three
+abutted banks (784.48 um wide each) on either side of a 200 um center gap, with a short end
+clearance at the west and east ends:
+
+    width = 6 x 784.48 + 200 + 2 x 21.6 = 4,950.08 um, rounded up to the 0.48 um site: 4,950.24 um
+
+The height follows from the area at 52% starting utilization:
+
+    core area = (macro area + cell area) / 0.52, height = core area / width, rounded up to a row
+
+The macro area is 12 x 150,102 um2 for the banks and 3 x 49,488 um2 for the tables, 1.950 mm2 in
+all. The cell area is the netlist as it is placed: after ABC's buffers are removed, the tie cells
+are shared and every flip-flop is swapped for its scan version. The floorplan stage computes both
+from the netlist on every run and stores the cell area in the database, so the outline follows
+the synthesis and the check can recompute the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROI_COUNT``
+     - Cell area (um2)
+     - Core (um)
+     - Ratio
+     - Utilization
+   * - 18
+     - 605,440
+     - 4,950.24 x 994.14
+     - 4.98
+     - 51.9%
+   * - 32 (trial)
+     - 774,738
+     - 4,950.24 x 1,058.40
+     - 4.68
+     - 52.0%
+
+At ``ROI_COUNT`` = 18 the cells take 0.60 mm2, as planned, and the strip is 5.0:1. The channel
+between the bank rows is then 611 um high. The die is the core, since the block has no ring.
+
+Bank rows
+---------
+
+Bank ``b`` sits in column ``b / 2``, counted from the west, in the south row for even ``b`` and in
+the north row for odd ``b`` (the specification, Ring addressing). The SRAM's signal pins are all
+on one edge, on Metal2 along the bottom of the LEF view, so the south row is mirrored (MX) and the
+north row is placed R0. Both rows then face the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - South row (MX)
+     - North row (R0)
+     - x (um)
+   * - 0
+     - bank 0
+     - bank 1
+     - 21.68 to 806.16
+   * - 1
+     - bank 2
+     - bank 3
+     - 806.16 to 1,590.64
+   * - 2
+     - bank 4
+     - bank 5
+     - 1,590.64 to 2,375.12
+   * - 3
+     - bank 6
+     - bank 7
+     - 2,575.12 to 3,359.60
+   * - 4
+     - bank 8
+     - bank 9
+     - 3,359.60 to 4,144.08
+   * - 5
+     - bank 10
+     - bank 11
+     - 4,144.08 to 4,928.56
+
+The macros are found by their instance names (``g_bank[b]`` for the banks and the pointer
+tables' three instances), never from a fixed list.
+
+Pointer tables
+--------------
+
+The three tables stand side by side, R0 with their pins facing south, centered in the height of
+the channel. The first starts 150 um east of the center gap, and they are 60 um apart, so that
+vertical routes can pass between them. The writer and the gather, which share them, sit at the
+center of the channel.
+
+Keep-outs
+---------
+
+Each bank's pin front is a fence 40 um deep and as wide as the bank, starting 2 um from its pin
+edge. The fence holds the cells of that bank's ``bank_slice`` and no other cell, so the grant, the
+address and mask selection and the return capture register sit at the SRAM pins, and the tracks
+along the front stay free for the two write lanes and the four return buses. Synthesis keeps
+``bank_slice`` as a module so that its cells carry the slice's hierarchical name. Repair buffers
+that drive only cells of one fence, and already stand near it, join that fence before detailed
+placement. A slice fills its fence to about 21% before repair, which leaves room for the hold
+buffers that the pins beside the center gap need later.
+
+Rows under the macros are cut with a 2 um halo.
+
+Pins
+----
+
+Pins are placed by interface, found by name pattern, on the edge that faces the neighbour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+     - Layer
+   * - ``clk``, ``rst_n``, ``hit*``
+     - south
+     - center gap, 10 um in from each bank
+     - Metal2
+   * - ``evt_*``
+     - north
+     - center gap, 10 um in from each bank
+     - Metal2
+   * - ``trg_*``
+     - west
+     - channel, 12 um clear of each bank row
+     - Metal3
+   * - ``reg_*``, ``test_mode``, ``scan_*``
+     - east
+     - channel, 12 um clear of each bank row
+     - Metal3
+
+A port that matches no pattern stops the floorplan stage.
+
+Power grid
+----------
+
+The grid has Metal1 followpins on the rows, TopMetal1 straps running north to south, and Metal5
+straps running east to west over every SRAM. The TopMetal1 straps are the block's supply pins.
+Nothing is drawn on TopMetal2, which belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Connects to
+   * - Metal1 followpins
+     - 0.44
+     - 3.78 (rows)
+     - TopMetal1, by via stacks
+   * - TopMetal1, core
+     - 2.2
+     - 75.6 for each net
+     - Metal1, Metal5
+   * - Metal5, over each SRAM
+     - 3.0
+     - 15.12 for each net
+     - the SRAM's Metal4 pins, TopMetal1
+
+The SRAMs' supply pins run upright on Metal4: ``VSS!`` over the full height, ``VDD!`` over the
+38.8 um periphery band at the pin edge, and ``VDDARRAY!`` over the rest. Both ``VDD!`` and
+``VDDARRAY!`` are on VDD. At a 15.12 um pitch at least two Metal5 straps of each net cross the
+periphery band.
+
+Sizing. We take 150 mW at 1.2 V as the block's power, the high end of a first guess of 50 to
+150 mW, which is 125 mA in each rail. The limit is 3% of 1.2 V, 36 mV, fed from the TopMetal1
+pins only.
+
+- TopMetal1 (0.021 ohm per square). A 2.2 um strap across the 994 um core is 9.5 ohm, and each
+  of the about 65 straps of a net carries 1.9 mA. Fed along its whole length, as the block pins are,
+  the strap itself drops nothing. Fed from its two ends only, it drops I R / 8 = 2.3 mV (0.19%),
+  and from one end I R / 2 = 9.1 mV (0.76%). Its current limit (15 mA/um) is 33 mA.
+- Metal1 rails (0.135 ohm per square, 0.31 ohm/um at 0.44 um). The rows are 0.77 m long in all,
+  so with the whole 125 mA in the cells a rail carries 0.16 uA/um. Between two straps 75.6 um
+  apart it drops j R P^2 / 8 = 35 uV.
+- Via stacks from Metal1 to TopMetal1 (20 ohm per cut on Via1 to Via4) carry 12 uA each, under
+  0.5 mV.
+- An SRAM bank written every cycle at 113 MHz (80 pJ per write) draws 9 mW, 7.5 mA. A Metal5
+  segment between two TopMetal1 straps is 2.6 ohm, and a bank's current is spread over at least
+  20 of them, so it drops under 1 mV.
+
+The drop therefore stays under 1% of the supply with any of these pitches, and the pitch is set by
+routing instead. Each strap's via stacks block the vertical Metal2 and Metal4 tracks under it, so
+two 2.2 um straps every 75.6 um take about 6% of those tracks. A denser or wider grid would take
+more tracks and gain nothing measurable.
+
+As a check on the placed design (``ROI_COUNT`` = 18), OpenROAD's ``analyze_power_grid`` at the
+slow corner, with 20% input activity and placement parasitics, read 121 mW, and a worst drop of
+5.1 mV (0.47%) on VDD and 10.3 mV (0.95%) on VSS, fed from the TopMetal1 pins. The worst VSS
+nodes lie in the north center gap, at the corner of bank 5, where the output packer's registers
+are packed. Both figures are estimates, since the activity is assumed. The sign-off ir check
+replaces them with the workload's.
+
+Routing layers
+--------------
+
+Signals and clocks route on Metal2 to Metal5, with Metal1 for pin access. The routing tracks are
+0.48 um apart across the rows and 0.42 um along them on Metal1 to Metal5, which puts them on the
+cells' pin grid. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5
+in reserve, so that detailed routing finds Metal2 open. The placed design routed globally with
+no overflow at 29% usage.
+
+Scan
+----
+
+Every flip-flop is swapped for its scan version at the floorplan stage, before the grid, and its
+scan enable is tied to ``scan_en``. After global placement the chains are stitched by location:
+chains 0 to 7 on ``core_clk`` and chain 8 on ``reg_clk``. Each core chain takes one horizontal
+band of the flops, west along the band's upper half and back east along its lower half, so both
+of its ends lie at the east edge, where the scan ports are. A synchronizer's first stage is always
+followed by its own second stage, so no chain ends on it.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database and exits
+non-zero on any miss:
+
+- utilization at the floorplan within 1 point of 52%, and the flow's own setting at 52%
+- every bank in its row, column and orientation, the banks abutted, the center gap 200 um wide
+  within 1 um and centered, and the tables side by side in the channel east of the gap
+- a fence against every bank's pin edge, at least 20 um deep, holding no other unit's cells
+- every signal pin on the edge and span of its interface
+- no signal pin or wire above Metal5, supply pins on TopMetal1 only, nothing on TopMetal2
+- every flip-flop a scan flip-flop, and nine chains from ``scan_in[k]`` to ``scan_out[k]``, each
+  on one clock, not ending on a synchronizer's first stage, that hold every scan flip-flop
+
+``make check-floorplan-bad`` moves bank 3 by 10 um, puts ``hit0_valid`` on the east edge and draws
+a signal wire on TopMetal1, and passes only if the check reports all three.

@@ -1,0 +1,72 @@
+BLOCK ?= samoa_roi
+BLOCK_BUILD ?= build/$(BLOCK)
+NUM_CORES := 8
+# A core list (for example 0-7) pins the flow's tools to those cores.
+FLOW_CPUS ?=
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+include flow/$(BLOCK)/config.mk
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_RUN := $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
+
+# LIBRARIES
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEF := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_SLOW_LIB := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_FAST_LIB := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+TIEHI_CELL_AND_PORT := sg13g2_tiehi L_HI
+TIELO_CELL_AND_PORT := sg13g2_tielo L_LO
+MIN_BUF_CELL_AND_PORTS := sg13g2_buf_1 A X
+
+export BLOCK BLOCK_BUILD NUM_CORES PLATFORM_DIR DESIGN_TOP RTL_FILES SYNTH_PARAMETERS SDC_FILE
+export TECH_LEF SC_LEF MACRO_LEF SLOW_LIB FAST_LIB MACRO_SLOW_LIB MACRO_FAST_LIB DONT_USE_CELLS
+export TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
+export SYNTH_KEEP_MODULES ABC_CLOCK_PERIOD_IN_PS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_IN_FF
+export CORE_UTILIZATION BANK_GAP BANK_END_CLEARANCE TABLE_GAP TABLE_OFFSET BANK_FRONT_DEPTH BANK_HALO
+export PLACE_DENSITY MACROS
+export SYNTH_LIBERTY := $(SLOW_LIB)
+export MACRO_LIBERTY := $(MACRO_SLOW_LIB)
+
+OPENROAD := $(FLOW_RUN) openroad -no_init -threads $(NUM_CORES) -exit
+FLOW_LIB := flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/netlist.tcl
+BLOCK_FLOW := flow/$(BLOCK)/config.mk
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad
+
+synth: $(BLOCK_BUILD)/synth.v
+floorplan: $(BLOCK_BUILD)/floorplan.odb
+place: $(BLOCK_BUILD)/place.odb
+
+# SYNTHESIS
+$(BLOCK_BUILD)/synth.v: $(RTL_FILES) flow/lib/synth.tcl $(BLOCK_FLOW)
+	mkdir -p $(BLOCK_BUILD)
+	$(FLOW_RUN) yosys -q -l $(BLOCK_BUILD)/synth.log -c flow/lib/synth.tcl
+
+# FLOORPLAN, PINS, SCAN FLOPS AND GRID
+$(BLOCK_BUILD)/floorplan.odb: $(BLOCK_BUILD)/synth.v $(SDC_FILE) $(FLOW_LIB) $(BLOCK_FLOW) \
+    flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl
+	$(OPENROAD) -log $(BLOCK_BUILD)/floorplan.log flow/$(BLOCK)/floorplan.tcl
+
+# PLACEMENT
+$(BLOCK_BUILD)/place.odb: $(BLOCK_BUILD)/floorplan.odb $(SDC_FILE) $(FLOW_LIB) flow/lib/place.tcl
+	$(OPENROAD) -log $(BLOCK_BUILD)/place.log flow/lib/place.tcl
+
+# FLOORPLAN CHECK
+check-floorplan: $(BLOCK_BUILD)/place.odb
+	$(FLOW_RUN) scripts/check_floorplan.tcl $(BLOCK_BUILD)/place.odb
+
+# The check must report a moved bank, a pin on the wrong edge and a wire on TopMetal1.
+check-floorplan-bad: $(BLOCK_BUILD)/place.odb
+	GOOD_DB=$(BLOCK_BUILD)/place.odb BAD_DB=$(BLOCK_BUILD)/floorplan_bad.odb \
+	  $(FLOW_RUN) openroad -no_init -exit tests/cases/floorplan_bad.tcl
+	! $(FLOW_RUN) scripts/check_floorplan.tcl $(BLOCK_BUILD)/floorplan_bad.odb > $(BLOCK_BUILD)/floorplan_bad.log
+	grep -q "MISS: bank 3 abuts" $(BLOCK_BUILD)/floorplan_bad.log
+	grep -q "MISS: all .* signal pins" $(BLOCK_BUILD)/floorplan_bad.log
+	grep -q "MISS: no signal or clock wire above" $(BLOCK_BUILD)/floorplan_bad.log
+	grep "MISS" $(BLOCK_BUILD)/floorplan_bad.log

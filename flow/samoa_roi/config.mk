@@ -1,0 +1,28 @@
+# DESIGN
+DESIGN_TOP := samoa_roi
+# The RTL's own ROI_COUNT is built unless a trial synthesis sets one (make synth ROI_COUNT=N).
+ROI_COUNT ?=
+SYNTH_PARAMETERS ?= $(if $(ROI_COUNT),ROI_COUNT=$(ROI_COUNT))
+SDC_FILE := constraints/samoa_roi.sdc
+
+# SYNTHESIS
+# ABC maps against the ECO revision's period, so the logic is built for 117.5 MHz.
+ABC_CLOCK_PERIOD_IN_PS := 8510
+ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
+ABC_DRIVER_CELL := sg13g2_buf_4
+ABC_LOAD_IN_FF := 6.0
+SYNTH_KEEP_MODULES := bank_slice
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# FLOORPLAN
+# The bank rows set the core width and the cell area sets its height.
+CORE_UTILIZATION := 0.52
+BANK_GAP := 200.0
+BANK_END_CLEARANCE := 21.6
+TABLE_GAP := 60.0
+TABLE_OFFSET := 150.0
+BANK_FRONT_DEPTH := 40.0
+BANK_HALO := 2.0
+
+# PLACEMENT
+PLACE_DENSITY := 0.60

@@ -1,0 +1,137 @@
+Samoa-ROI runs
+==============
+
+Every run of the flow that decided something, failed ones too. Timing is at the slow corner with
+ideal clocks, 5% OCV and the 3% setup uncertainty at 8.8496 ns, hold at the fast corner. Overflow
+is global placement's final density overflow. Cells are the placed standard cells, buffers and
+ties included, and the area is theirs. No run has been routed yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - fences-30
+     - stand-in gather, 32 ROIs
+     - global placement, diverged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-fences
+   * - fences-40
+     - stand-in gather, 32 ROIs
+     - global placement, diverged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-fences
+   * - padding
+     - full, 32 ROIs
+     - detailed placement, crashed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-detailed
+   * - test-pins
+     - full, 32 ROIs
+     - placed, old constraints
+     - -28.83
+     - -243,163
+     - -0.09
+     - 
+     - 
+     - 46,077
+     - 
+     - constraints-test-pins
+   * - full-1
+     - full, 32 ROIs
+     - placed
+     - -9.654
+     - -26,711.5
+     - -0.068
+     - 0.100
+     - 
+     - 50,504
+     - 866,860
+     - 
+   * - far-buffer
+     - full, 32 ROIs
+     - detailed placement, DPL-0017
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-detailed
+   * - full-2
+     - full, 32 ROIs
+     - placed
+     - -9.543
+     - -24,293.9
+     - -0.063
+     - 0.099
+     - 
+     - 50,269
+     - 865,055
+     - 
+   * - full-3
+     - full, 32 ROIs
+     - placed, chains in bands
+     - -9.477
+     - -24,084.2
+     - -0.073
+     - 0.099
+     - 
+     - 50,254
+     - 864,770
+     - 
+   * - full-4
+     - full, 18 ROIs
+     - placed
+     - -6.111
+     - -10,014.1
+     - -0.197
+     - 0.099
+     - 
+     - 38,367
+     - 673,594
+     - 
+   * - release
+     - full, 18 ROIs
+     - placed, from an empty build
+     - -7.969
+     - -13,872.8
+     - -0.205
+     - 0.098
+     - 
+     - 39,012
+     - 675,194
+     - place-rtl, early-signoff
+
+At 8.5106 ns, full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
+release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record
+roi-count. The RTL changed between full-1, full-2, full-4 and the release run, while the units
+were being written.
