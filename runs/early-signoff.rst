@@ -31,3 +31,16 @@ An earlier early run failed ``exceptions`` as well:
 
 Those were the cross-clock false paths on the test pins, which are constants in both sign-off
 modes. They now stand in the flow's mode only (see the test pin record).
+
+The design file's ``target_ns`` for ``clk`` was then set to the 113 MHz period, 8.8496 ns, since
+this configuration is the 113 MHz design. The 117.5 MHz revision will carry its period as its own
+goal. The same placed database then read:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   placement    an early run judges only taps, and this kit needs none
+    PASS  constrained  19 of 19 items passed, 34 s
+    PASS  exceptions   3 of 3 items passed, 34 s
+    PASS  sdc          21 of 21 items passed, 35 s
+    SIGNOFF PARTIAL samoa_roi (not signed off): 4 passed; not applicable: placement
