@@ -16,9 +16,12 @@ set core_flops [scan_chains core_clk 0 8]
 set port_flops [scan_chains reg_clk 8 1]
 puts "scan: $core_flops core_clk and $port_flops reg_clk flip-flops stitched"
 
-# ELECTRICAL REPAIR
+# ELECTRICAL AND SETUP REPAIR
+# Setup is repaired here, before the tree, so that the placed slack is that of sized logic
+# and the paths left failing are the ones that need an RTL change.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_pin_swap
 join_fences [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 
 # DETAILED PLACEMENT
