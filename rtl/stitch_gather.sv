@@ -109,6 +109,7 @@ module stitch_gather
   logic [1:0]                     queue_count;
   logic                           queue_pop;
   logic [1:0]                     push_entry;
+  logic [ROI_SETS-1:0]            push_here;       // the entry that a trigger of this cycle takes
   queued_trigger_t                incoming;
   queued_trigger_t                head;
   logic                           head_valid;
@@ -134,7 +135,7 @@ module stitch_gather
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ROI_SETS; entry++) begin
-      if (trigger.valid && push_entry == 2'(entry)) begin
+      if (trigger.valid && push_here[entry]) begin
         queue[entry] <= incoming;
       end else if (queue_pop && entry < ROI_SETS - 1) begin
         queue[entry] <= queue[entry+1];
@@ -143,20 +144,34 @@ module stitch_gather
   end
 
   // HEAD TRIGGER
-  logic [3:0] frame_next;            // N + 1
-  logic [3:0] frame_before;          // N - 1
-  logic [7:0] group_before;          // T - 1
-  logic       group_zero;
-  logic [3:0] frame_distance;
-  logic       in_range;
+  // The values derived from the head are registered as the head changes, so that no
+  // decrement of the trigger lies in front of the bound compares and the issue.
+  logic            head_load;
+  queued_trigger_t head_source;
+  logic [3:0]      frame_next;         // N + 1
+  logic [3:0]      frame_before;       // N - 1
+  logic [7:0]      group_before;       // T - 1
+  logic            group_zero;
+  logic            group_valid;
+  logic [3:0]      frame_distance;
+  logic            in_range;
 
-  assign frame_next = head.frame + 4'd1;
-  assign frame_before = head.frame - 4'd1;
-  assign group_before = head.group - 8'd1;
-  assign group_zero = head.group == 8'd0;
+  assign head_load = (trigger.valid & push_here[0]) | queue_pop;
+  assign head_source = (trigger.valid && push_here[0]) ? incoming : queue[1];
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      frame_next <= head_source.frame + 4'd1;
+      frame_before <= head_source.frame - 4'd1;
+      group_before <= head_source.group - 8'd1;
+      group_zero <= head_source.group == 8'd0;
+      group_valid <= head_source.group <= 8'(LAST_GROUP);
+    end
+  end
+
   assign frame_distance = head.frame - writer_frame;
   assign in_range = writer_synced
-                  & (head.group <= 8'(LAST_GROUP))
+                  & group_valid
                   & ((frame_distance >= 4'd14) | (frame_distance <= 4'd1));
 
   // FRAME LOOKUP BY TAG
@@ -306,6 +321,24 @@ module stitch_gather
     end
   end
 
+  // NEXT QUEUE ENTRY
+  // Decoded a cycle ahead from the count and the pop that the state machine is about to make,
+  // so that the queue's write selects come straight from flops.
+  logic [1:0] count_next;
+  logic [1:0] entry_next;
+
+  assign count_next = push_entry + 2'(trigger.valid);
+  assign entry_next = count_next - 2'(draining & trailer_out);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_here <= 3'b001;
+    end else begin
+      assert (push_here == 3'(4'd1 << push_entry));
+      push_here <= 3'(4'd1 << entry_next);
+    end
+  end
+
   // EVENT CONTEXT
   logic [1:0]   table_frame;           // table of frame N
   logic [1:0]   table_next;            // table of frame N + 1
@@ -330,8 +363,10 @@ module stitch_gather
   logic         end_return;
   logic         first_load;
   logic         end_load;
-  hit_address_t return_address;
-  logic         return_truncated;
+  hit_address_t entry_address;
+  logic         entry_truncated;
+  logic         entry_valid;
+  logic         entry_end;
 
   assign frame_table_kept = table_state[table_frame].valid & (table_state[table_frame].frame == head.frame);
   assign next_table_kept = table_state[table_next].valid & (table_state[table_next].frame == frame_next);
@@ -388,7 +423,7 @@ module stitch_gather
       end
       if (end_return) begin
         end_known <= 1'b1;
-        flag_truncated <= flag_truncated | return_truncated;
+        flag_truncated <= flag_truncated | entry_truncated;
       end
       if (end_cut) begin
         end_known <= 1'b1;
@@ -403,7 +438,7 @@ module stitch_gather
 
   always_ff @(posedge clk) begin
     if (end_return) begin
-      end_address <= return_address;
+      end_address <= entry_address;
     end else if (end_cut) begin
       end_address <= closed_end;
     end
@@ -469,14 +504,30 @@ module stitch_gather
     end
   end
 
-  // A returned entry is used only while its table still holds the frame it was read for.
-  assign return_address = answer_from_tag ? table_state[answer_index].start_address
-                                          : table_return_entry.end_address;
-  assign return_truncated = ~answer_from_tag & table_return_entry.truncated;
+  // ENTRY CAPTURE
+  // The entry is registered as it leaves the table and used in the next cycle, because the
+  // table's clock-to-output leaves no room for the window load behind it. It is used only
+  // while its table still held the frame it was read for when it arrived.
   assign answer_kept = table_state[answer_index].valid
                      & (table_state[answer_index].frame == (answer_end ? frame_next : head.frame));
-  assign first_return = walking & answer_valid & ~answer_end & answer_kept;
-  assign end_return = walking & answer_valid & answer_end & answer_kept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_end <= 1'b0;
+    end else begin
+      entry_valid <= walking & answer_valid & answer_kept;
+      entry_end <= answer_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_address <= answer_from_tag ? table_state[answer_index].start_address : table_return_entry.end_address;
+    entry_truncated <= ~answer_from_tag & table_return_entry.truncated;
+  end
+
+  assign first_return = walking & entry_valid & ~entry_end;
+  assign end_return = walking & entry_valid & entry_end;
 
   always_ff @(posedge clk) begin
     if (answer_valid && !answer_from_tag) begin
@@ -491,18 +542,48 @@ module stitch_gather
   logic                slot_half;         // slot 0 starts at its high hit
   logic [2:1]          slot_read;
   logic [2:0]          order_base;        // ring order of the item in slot 0
-  logic                window_shift;      // the start word is in slot 2, move it to slot 0
   logic                window_ready;
   word_address_t       step_one;
   word_address_t       step_two;
   word_address_t       step_three;
+  word_address_t       entry_word;
+  word_address_t [2:0] loaded;            // the window on the start word
+  word_address_t [2:0] advanced;          // the window once slot 0 and the words read ahead are gone
+  logic [2:0]          advance_count;
 
   assign step_one = word_step(slot[2], 2'd1);
   assign step_two = word_step(slot[2], 2'd2);
   assign step_three = word_step(slot[2], 2'd3);
 
+  assign entry_word = word_of(entry_address);
+  assign loaded[0] = entry_word;
+  assign loaded[1] = word_step(entry_word, 2'd1);
+  assign loaded[2] = word_step(entry_word, 2'd2);
+
+  // The shift after slot 0 is read depends only on the read-ahead bits, so the three candidate
+  // windows are reduced to one before the issue decision arrives.
+  always_comb begin
+    if (!slot_read[1]) begin
+      advanced[0] = slot[1];
+      advanced[1] = slot[2];
+      advanced[2] = step_one;
+      advance_count = 3'd1;
+    end else if (!slot_read[2]) begin
+      advanced[0] = slot[2];
+      advanced[1] = step_one;
+      advanced[2] = step_two;
+      advance_count = 3'd2;
+    end else begin
+      advanced[0] = step_one;
+      advanced[1] = step_two;
+      advanced[2] = step_three;
+      advance_count = 3'd3;
+    end
+  end
+
   // BOUND COMPARES
-  // Each slot is compared with E and with the live row pointer in the same cycle.
+  // Slot 0 is compared with E and with the live row pointer in the same cycle. Slots 1 and 2
+  // follow slot 0 in ring order, so they need only the equality tests on top of it.
   word_address_t end_word;
   word_address_t pointer_word;
   logic [2:0]    below_end;
@@ -519,10 +600,20 @@ module stitch_gather
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      below_end[index] = word_before(slot[index], end_word);
       at_end[index] = slot[index] == end_word;
-      below_pointer[index] = word_before(slot[index], pointer_word);
       at_pointer[index] = slot[index] == pointer_word;
+    end
+  end
+
+  assign below_end[0] = word_before(slot[0], end_word);
+  assign below_end[1] = below_end[0] & ~at_end[1];
+  assign below_end[2] = below_end[1] & ~at_end[2];
+  assign below_pointer[0] = word_before(slot[0], pointer_word);
+  assign below_pointer[1] = below_pointer[0] & ~at_pointer[1];
+  assign below_pointer[2] = below_pointer[1] & ~at_pointer[2];
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
       if (end_known) begin
         high_in[index] = below_end[index];
         low_in[index] = below_end[index] | (at_end[index] & end_address.half);
@@ -564,10 +655,9 @@ module stitch_gather
   logic          issue_open;
   logic [2:0]    slot_issue;
   logic          issue;
+  logic          issue_kept;
   logic          first_complete;
-  logic          shift_one;
-  logic          shift_two;
-  logic          shift_three;
+  logic          advance;
   logic [1:0]    issue_offset;
   word_address_t issue_word;
 
@@ -585,46 +675,30 @@ module stitch_gather
   assign slot_ready[1] = ~slot_read[1] & low_in[1] & (high_in[1] | end_known);
   assign slot_ready[2] = ~slot_read[2] & low_in[2] & (high_in[2] | end_known);
 
-  assign issue_open = walking & window_ready & credit_one & ~ring_lost & (end_known | bound_open);
+  assign issue_open = walking & window_ready & credit_one & (end_known | bound_open);
 
   assign slot_issue[0] = issue_open & slot_ready[0] & ~slot_busy[0];
   assign slot_issue[1] = issue_open & slot_ready[1] & ~slot_busy[1] & ~slot_issue[0];
   assign slot_issue[2] = issue_open & slot_ready[2] & ~slot_busy[2] & ~slot_issue[0] & ~slot_issue[1];
   assign issue = |slot_issue;
 
-  // A slot 0 word without its high hit is read again for it later.
+  // A read issued in the cycle in which the writer laps slot 0 is dropped before it reaches the
+  // bank, and the event ends there. This keeps the overwrite compare out of the issue decision.
+  assign issue_kept = issue & ~ring_lost;
+
+  // A slot 0 word without its high hit is read again for it later. A slot 0 word with its high
+  // hit in the bound is always ready, so the window moves on without waiting for slot_ready.
   assign first_complete = high_in[0];
-  assign shift_one = slot_issue[0] & first_complete & ~slot_read[1];
-  assign shift_two = window_shift | (slot_issue[0] & first_complete & slot_read[1] & ~slot_read[2]);
-  assign shift_three = slot_issue[0] & first_complete & slot_read[1] & slot_read[2];
+  assign advance = issue_open & ~slot_busy[0] & high_in[0];
   assign issue_offset = slot_issue[2] ? 2'd2 : (slot_issue[1] ? 2'd1 : 2'd0);
   assign issue_word = slot_issue[2] ? slot[2] : (slot_issue[1] ? slot[1] : slot[0]);
 
+  // The load is tested first so that the issue decision reaches the slots only as their enable.
   always_ff @(posedge clk) begin
     if (first_return) begin
-      slot[2] <= word_of(return_address);
-    end else if (shift_one) begin
-      slot[2] <= step_one;
-    end else if (shift_two) begin
-      slot[2] <= step_two;
-    end else if (shift_three) begin
-      slot[2] <= step_three;
-    end
-
-    if (shift_one) begin
-      slot[1] <= slot[2];
-    end else if (shift_two) begin
-      slot[1] <= step_one;
-    end else if (shift_three) begin
-      slot[1] <= step_two;
-    end
-
-    if (shift_one) begin
-      slot[0] <= slot[1];
-    end else if (shift_two) begin
-      slot[0] <= slot[2];
-    end else if (shift_three) begin
-      slot[0] <= step_one;
+      slot <= loaded;
+    end else if (advance) begin
+      slot <= advanced;
     end
   end
 
@@ -633,44 +707,41 @@ module stitch_gather
       slot_half <= 1'b0;
       slot_read <= '0;
       order_base <= 3'd0;
-      window_shift <= 1'b0;
       window_ready <= 1'b0;
     end else begin
-      window_shift <= first_return;
-
       if (first_return) begin
-        slot_half <= return_address.half;
+        slot_half <= entry_address.half;
       end else if (slot_issue[0]) begin
         slot_half <= ~first_complete;
       end
 
-      if (shift_one) begin
-        slot_read <= {1'b0, slot_read[2]};
-      end else if (shift_two || shift_three) begin
+      if (first_return) begin
         slot_read <= '0;
+      end else if (advance) begin
+        slot_read <= {1'b0, slot_read[2] & ~slot_read[1]};
       end else begin
         slot_read <= slot_read | {slot_issue[2], slot_issue[1]};
       end
 
-      if (window_shift) begin
+      if (first_return) begin
         order_base <= 3'd0;
-      end else if (shift_one || (slot_issue[0] && !first_complete)) begin
+      end else if (advance) begin
+        order_base <= order_base + advance_count;
+      end else if (slot_issue[0]) begin
         order_base <= order_base + 3'd1;
-      end else if (shift_two) begin
-        order_base <= order_base + 3'd2;
-      end else if (shift_three) begin
-        order_base <= order_base + 3'd3;
       end
 
       if (start) begin
         window_ready <= 1'b0;
-      end else if (window_shift) begin
+      end else if (first_return) begin
         window_ready <= 1'b1;
       end
     end
   end
 
   // READ REQUEST (CYCLE 0) AND ACCESS (CYCLE 1)
+  // Bank and row follow slot 0 while no read is issued. The slices look at them only with the
+  // valid bit, and leaving out the enable keeps the issue decision to one multiplexer here.
   read_tag_t issue_tag;
   read_tag_t access_tag;
 
@@ -680,14 +751,12 @@ module stitch_gather
       issue_tag <= '0;
       access_tag <= '0;
     end else begin
-      read_request.valid <= issue;
-      if (issue) begin
-        read_request.bank <= issue_word.bank;
-        read_request.row <= issue_word.row;
-      end
-      issue_tag.valid <= issue;
+      read_request.valid <= issue_kept;
+      read_request.bank <= issue_word.bank;
+      read_request.row <= issue_word.row;
+      issue_tag.valid <= issue_kept;
       issue_tag.order <= order_base + 3'(issue_offset);
-      issue_tag.halves <= slot_issue[0] ? {first_complete, ~slot_half} : {high_in[issue_offset], 1'b1};
+      issue_tag.halves <= {|(slot_issue & high_in), ~(slot_issue[0] & slot_half)};
       access_tag <= issue_tag;
     end
   end
@@ -711,7 +780,7 @@ module stitch_gather
       credit_three <= 1'b1;
     end else begin
       assert (credit_count <= 5'(BUFFER_BEATS));
-      if (issue) begin
+      if (issue_kept) begin
         credit_count <= credit_less_one;
         credit_one <= credit_less_one != 5'd0;
         credit_three <= credit_less_one >= 5'd3;
