@@ -105,6 +105,10 @@ proc scan_stitch {chain_flops scan_in scan_out} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $tied
     }
+  } elseif {[$tied getName] eq $scan_out} {
+    # A shared tie keeps its other loads. Its net gives up the port's name, because the
+    # written netlist would otherwise join the tie to the port.
+    $tied rename "[regsub -all {\W+} $scan_out _]tie"
   }
   $output connect $previous
 }

@@ -1,0 +1,17 @@
+// Clock gate model from the Liberty statetable of sg13g2_slgcp_1, which read_liberty leaves out.
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable;
+
+  always_latch
+    if (!CLK)
+      enable <= GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
