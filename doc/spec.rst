@@ -47,9 +47,11 @@ Units
    * - ``ring_ram``, ``table_ram``, ``clock_gate``, ``sync_cell``, ``reset_sync``
      - wrappers of the SRAMs, the integrated clock gate, synchronizers and reset synchronizers
 
-``ROI_COUNT`` is the top-level sizing parameter. It changes neither throughput nor latency. Each
-rectangle costs about 670 logic cells (three sets of 37 bits and the filter's compares for two
-hits), and 18 rectangles come nearest to the planned 31,000 cells, so ``ROI_COUNT`` is 18. The
+``ROI_COUNT`` is the top-level sizing parameter. It changes neither throughput nor latency. At the
+first synthesis each rectangle cost about 670 logic cells (three sets of 37 bits and the filter's
+compares for two hits), and 18 rectangles came nearest to the planned 31,000 cells, so
+``ROI_COUNT`` is 18. The pipelining that the placed timing asked for later added a load array and
+register copies in the filter, so the count now lies above the plan (run records). The
 counts at 16 to 48 are in the run records.
 
 Ring addressing
@@ -170,13 +172,15 @@ Counted from the cycle in which a read is presented to a bank:
      - return bus (OR of the twelve return registers, each zero unless it holds a read) to the
        center, reorder of words read ahead, capture in the gather
    * - 3
-     - ``roi_filter`` stage A: row and column compares for both hits against every rectangle
+     - ``roi_filter`` stage A: the word's rectangle set and copies of its hit coordinates are
+       registered beside each group of three rectangles
    * - 4
-     - ``roi_filter`` stage B: reduction to a keep bit per hit
+     - ``roi_filter`` stage B: row and column compares for both hits against every rectangle,
+       reduced to a keep bit per hit
    * - 5
-     - ``output_packer`` compaction
+     - ``output_packer`` compaction into the pack registers
    * - 6
-     - output buffer register drives ``evt_data``
+     - the front head register of the output buffer drives ``evt_data``
 
 That is 7 cycles, within the requirement of 8. The return capture sits at the bank because the
 SRAM's clock-to-output takes 76% of the 113 MHz period, so no wire can share its cycle.
@@ -246,16 +250,22 @@ ROI filter
 ----------
 
 A hit is kept when it lies in at least one rectangle of its own event's set, bounds inclusive.
-Rectangles are inserted into their set in start-row order as they arrive, one a cycle, and kept in
-that order. Every word carries its set, so an event that starts in the group where the last one
-ended uses its own rectangles. Both hits of a word are tested exactly, on row and column.
+Rectangles are sorted in start-row order as they arrive, one a cycle, in a load array beside the
+sets: each is registered, compared in the next cycle and shifted in the cycle after. Three cycles
+after the trigger's last beat the sorted array is copied into the trigger's set, which keeps that
+order. Every word carries its set, so an event that starts in the group where the last one ended
+uses its own rectangles. Stage A selects the set by a one-hot register that follows the last
+header, which is right for every data word because an event's header always precedes its data.
+Both hits of a word are tested exactly, on row and column.
 
 Output packer
 -------------
 
 The packer passes the header beat, packs kept hits two a beat in order, flushes an unpaired last
-hit with a zero high half, completes the trailer with the hit count, and writes the beats into the
-output buffer, whose head drives ``evt_*``. It releases the event's rectangle set when it writes the
+hit with a zero high half, and completes the trailer with the hit count. Beats wait a cycle in two
+pack registers and then enter the output buffer, a queue whose next write place is always free
+behind two head registers. The front head register drives ``evt_*``, and ``evt_ready`` reaches only
+the pop logic and the count registers. The buffer holds 16 beats, bounded by the credits. It releases the event's rectangle set when it writes the
 trailer.
 
 Register port

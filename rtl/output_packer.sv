@@ -40,9 +40,12 @@ module output_packer
 
   // PACKING
   logic        pending_valid;      // one kept hit waiting for its partner
+  logic        pending_none;       // inverted copy of pending_valid for the low half
   logic [31:0] pending_hit;
   logic [13:0] hit_count;
   logic [63:0] trailer_data;
+  logic        trailer_kind;
+  logic [31:0] beat_high;
   beat_t       first_beat;
   beat_t       second_beat;
   logic [1:0]  write_count;
@@ -51,26 +54,39 @@ module output_packer
   logic        unused_credit;      // a reserved beat that will never be written
 
   assign trailer_data = {filter_word.data[63:46], hit_count, filter_word.data[31:0]};
+  assign trailer_kind = filter_word.kind == WORD_TRAILER;
+
+  // The first beat is built from registers alone, with no keep bit in its selects but the one
+  // that picks the hit to pair with a pending one. A pending hit always goes low, and what is
+  // built when no beat is written does not matter. The low half is selected by an inverted copy
+  // of pending_valid, so that neither register drives all 64 bits. Synthesis keeps a register
+  // and its inverse apart.
+  always_comb begin
+    if (pending_valid) begin
+      beat_high = trailer_kind ? 32'd0 : first_hit;
+    end else begin
+      beat_high = trailer_kind ? trailer_data[63:32] : high_hit;
+    end
+  end
+
+  assign first_beat.pair = filter_word.kind == WORD_DATA;
+  assign first_beat.data = {beat_high, pending_none ? low_hit : pending_hit};
 
   // A trailer with a hit pending writes the flush beat and the trailer in the same cycle.
   assign second_beat.pair = 1'b0;
   assign second_beat.data = trailer_data;
 
   always_comb begin
-    first_beat.pair = 1'b0;
-    first_beat.data = trailer_data;
     write_count = 2'd0;
     next_pending_valid = pending_valid;
     next_pending_hit = pending_hit;
     unused_credit = 1'b0;
 
     if (header_word) begin
-      first_beat.data = filter_word.data;
       write_count = 2'd1;
     end else if (trailer_word) begin
       next_pending_valid = 1'b0;
       if (pending_valid) begin
-        first_beat.data = {32'd0, pending_hit};
         write_count = 2'd2;
       end else begin
         write_count = 2'd1;
@@ -79,8 +95,6 @@ module output_packer
     end else if (data_word) begin
       if (pending_valid) begin
         if (filter_keep != 2'b00) begin
-          first_beat.pair = 1'b1;
-          first_beat.data = {first_hit, pending_hit};
           write_count = 2'd1;
           next_pending_valid = &filter_keep;
           next_pending_hit = high_hit;
@@ -89,8 +103,6 @@ module output_packer
         end
       end else begin
         if (&filter_keep) begin
-          first_beat.pair = 1'b1;
-          first_beat.data = {high_hit, low_hit};
           write_count = 2'd1;
         end else begin
           next_pending_valid = |filter_keep;
@@ -104,9 +116,12 @@ module output_packer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
+      pending_none <= 1'b1;
     end else begin
       assert (!data_word || (filter_keep & ~filter_word.halves) == 2'b00);
+      assert (!header_word || !pending_valid);
       pending_valid <= next_pending_valid;
+      pending_none <= ~next_pending_valid;
     end
   end
 
@@ -123,85 +138,207 @@ module output_packer
   assign set_release_valid = trailer_word;
   assign set_release_index = filter_word.set;
 
-  // OUTPUT BUFFER
-  // The head register holds the oldest beat and the queue the rest. Every beat is also written
-  // into the queue, and the head skips it when it takes the beat directly, to keep evt_ready off
-  // the write side.
-  localparam int QUEUE_BEATS = BUFFER_BEATS - 1;
+  // PACK REGISTERS
+  // The beats of a cycle are held here for one cycle and then written into the queue, so the
+  // packing logic drives only these registers and the head.
+  beat_t      pack_first;
+  beat_t      pack_second;
+  logic [1:0] pack_count;          // beats packed in the cycle before
+  logic [1:0] pack_waiting;        // packed beats not in the head
 
-  beat_t       queue [QUEUE_BEATS];
-  logic [3:0]  write_pointer;
-  logic [3:0]  second_pointer;
-  logic [3:0]  read_pointer;
-  logic [3:0]  queue_count;        // beats in the queue behind the head
-  logic        head_pair;
-  logic        head_load;
-  logic        head_fill;
-  logic        pop;
-  beat_t       head_source;
+  always_ff @(posedge clk) begin
+    pack_first <= first_beat;
+    pack_second <= second_beat;
+  end
 
-  function automatic logic [3:0] step(input logic [3:0] pointer);
-    return (pointer == 4'(QUEUE_BEATS - 1)) ? 4'd0 : pointer + 4'd1;
-  endfunction
+  // QUEUE
+  // Every beat gets a place in the queue in packing order, also one that went straight to the
+  // head, and the read place skips it. The queue has one place more than the credits can fill,
+  // so the place after its last beat is always free and takes the first packed beat in every
+  // cycle, whether or not there is one. Its write select is then a one-hot register.
+  localparam int QUEUE_BEATS = BUFFER_BEATS;
 
-  assign second_pointer = step(write_pointer);
+  beat_t                  queue [QUEUE_BEATS];
+  logic [QUEUE_BEATS-1:0] write_slot;
+  logic [QUEUE_BEATS-1:0] second_slot;
+  logic [QUEUE_BEATS-1:0] read_slot;
+  logic [QUEUE_BEATS-1:0] read_slot_behind; // one place behind read_slot
+  logic [QUEUE_BEATS-1:0] read_low_select;
+  logic [3:0]             queue_count;      // beats in the queue not in the head
+  beat_t                  queue_head;
+
+  assign second_slot = {write_slot[QUEUE_BEATS-2:0], write_slot[QUEUE_BEATS-1]};
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < QUEUE_BEATS; entry++) begin
-      if (write_count != 2'd0 && write_pointer == 4'(entry)) begin
-        queue[entry] <= first_beat;
-      end else if (write_count == 2'd2 && second_pointer == 4'(entry)) begin
-        queue[entry] <= second_beat;
+      if (write_slot[entry]) begin
+        queue[entry] <= pack_first;
+      end else if (pack_count[1] && second_slot[entry]) begin
+        queue[entry] <= pack_second;
       end
     end
   end
 
-  // HEAD REGISTER
-  // evt_ready reaches only the head load, the read side of the queue and the pulse registers.
+  // The read place is kept twice, the second copy one place behind, and each copy selects half
+  // of the beat. A single one-hot register would drive every bit of the queue, and synthesis
+  // merges two registers that hold the same value.
+  assign read_low_select = {read_slot_behind[QUEUE_BEATS-2:0], read_slot_behind[QUEUE_BEATS-1]};
+
+  always_comb begin
+    beat_t stored;
+    queue_head = '0;
+    for (int entry = 0; entry < QUEUE_BEATS; entry++) begin
+      stored = queue[entry];
+      queue_head.pair = queue_head.pair | (read_slot[entry] & stored.pair);
+      queue_head.data[63:32] = queue_head.data[63:32] | ({32{read_slot[entry]}} & stored.data[63:32]);
+      queue_head.data[31:0] = queue_head.data[31:0] | ({32{read_low_select[entry]}} & stored.data[31:0]);
+    end
+  end
+
+  // HEAD REGISTERS
+  // The front head register drives evt_data. A free head register takes the oldest beat not
+  // yet in the head in every cycle, and counts it only if there is one, so its load depends on
+  // flip-flops alone. It is refilled only if it was free at the start of the cycle, which keeps
+  // evt_ready on the pop: the front select, the head count and the pulse registers. Where the
+  // next beat comes from is decided a cycle ahead, for the same reason.
+  beat_t      head_beat [2];
+  logic [1:0] head_last;           // head register holds a trailer
+  logic       head_front;          // head register that drives evt_data
+  logic [1:0] head_count;
+  logic       head_room;
+  logic       head_slot;           // head register that takes the next beat
+  logic       head_take;
+  logic       from_queue;          // the next beat is in the queue
+  logic       from_first;          // the next beat is in the first pack register
+  logic       from_second;         // the next beat is in the second pack register
+  logic       head_new;            // the next beat is packed in this cycle
+  beat_t      fill_beat;
+  logic       fill_last;
+  logic       next_valid;
+  logic       next_front;
+  logic       next_last;
+  logic [3:0] next_queue_count;
+  logic [1:0] next_pack_waiting;
+  logic       pop;
+
+  assign head_room = head_count != 2'd2;
+  assign head_slot = head_front ^ head_count[0];
+  assign head_take = head_room & (~head_new | (write_count != 2'd0));
   assign pop = evt_valid & evt_ready;
-  assign head_load = ~evt_valid | evt_ready;
-  assign head_fill = (queue_count != 4'd0) | (write_count != 2'd0);
-  assign head_source = (queue_count != 4'd0) ? queue[read_pointer] : first_beat;
+
+  // The sources are selected by one-hot registers, each with no logic before its fanout.
+  always_comb begin
+    fill_beat = '0;
+    if (from_queue) begin
+      fill_beat = fill_beat | queue_head;
+    end
+    if (from_first) begin
+      fill_beat = fill_beat | pack_first;
+    end
+    if (from_second) begin
+      fill_beat = fill_beat | pack_second;
+    end
+    if (head_new) begin
+      fill_beat = fill_beat | first_beat;
+    end
+  end
+
+  assign fill_last = fill_beat.data[63:62] == BEAT_TRAILER;
+
+  always_ff @(posedge clk) begin
+    if (head_room && !head_slot) begin
+      head_beat[0] <= fill_beat;
+    end
+    if (head_room && head_slot) begin
+      head_beat[1] <= fill_beat;
+    end
+  end
+
+  // NEXT FRONT
+  // Written so that evt_ready only selects between terms that are ready before it.
+  assign next_valid = head_take | head_count[1] | (head_count[0] & ~evt_ready);
+  assign next_front = head_front ^ pop;
+
+  always_comb begin
+    if (head_room && head_slot == next_front) begin
+      next_last = fill_last;
+    end else begin
+      next_last = next_front ? head_last[1] : head_last[0];
+    end
+  end
+
+  assign next_queue_count = queue_count + 4'(pack_waiting) - 4'(head_take & ~head_new);
+  assign next_pack_waiting = write_count - 2'(head_take & head_new);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      pack_count <= 2'd0;
+      pack_waiting <= 2'd0;
+      write_slot <= QUEUE_BEATS'(1);
+      read_slot <= QUEUE_BEATS'(1);
+      read_slot_behind <= QUEUE_BEATS'(1) << (QUEUE_BEATS - 1);
       queue_count <= 4'd0;
+      from_queue <= 1'b0;
+      from_first <= 1'b0;
+      from_second <= 1'b0;
+      head_new <= 1'b1;
+      head_last <= 2'b00;
+      head_front <= 1'b0;
+      head_count <= 2'd0;
       evt_valid <= 1'b0;
       evt_last <= 1'b0;
     end else begin
-      // The gather's credits guarantee room for every beat written.
-      assert (5'(queue_count) + 5'(write_count) <= 5'(QUEUE_BEATS));
+      // The gather's credits guarantee a free place for every beat.
+      assert (5'(queue_count) + 5'(pack_waiting) <= 5'(QUEUE_BEATS - 1));
+      assert (!pack_count[1] || queue_count <= 4'(QUEUE_BEATS - 2));
+      assert (evt_valid == (head_count != 2'd0));
+      assert (3'(from_queue) + 3'(from_first) + 3'(from_second) + 3'(head_new) == 3'd1);
+      assert (read_low_select == read_slot);
 
-      case (write_count)
-        2'd1: write_pointer <= second_pointer;
-        2'd2: write_pointer <= step(second_pointer);
-        default: write_pointer <= write_pointer;
+      pack_count <= write_count;
+      pack_waiting <= next_pack_waiting;
+
+      case (pack_count)
+        2'd1: write_slot <= second_slot;
+        2'd2: write_slot <= {second_slot[QUEUE_BEATS-2:0], second_slot[QUEUE_BEATS-1]};
+        default: write_slot <= write_slot;
       endcase
 
-      if (head_load && head_fill) begin
-        read_pointer <= step(read_pointer);
-        queue_count <= queue_count + 4'(write_count) - 4'd1;
-      end else begin
-        queue_count <= queue_count + 4'(write_count);
+      if (head_take) begin
+        read_slot <= {read_slot[QUEUE_BEATS-2:0], read_slot[QUEUE_BEATS-1]};
+        read_slot_behind <= {read_slot_behind[QUEUE_BEATS-2:0], read_slot_behind[QUEUE_BEATS-1]};
       end
+      queue_count <= next_queue_count;
+      from_queue <= next_queue_count != 4'd0;
+      from_first <= (next_queue_count == 4'd0) & (next_pack_waiting != 2'd0) & ~(head_take & head_new);
+      from_second <= (next_queue_count == 4'd0) & (next_pack_waiting != 2'd0) & (head_take & head_new);
+      head_new <= (next_queue_count == 4'd0) & (next_pack_waiting == 2'd0);
 
-      if (head_load) begin
-        evt_valid <= head_fill;
-        evt_last <= head_fill & (head_source.data[63:62] == BEAT_TRAILER);
+      if (head_room) begin
+        head_last[head_slot] <= fill_last;
       end
+      head_front <= next_front;
+      head_count <= head_count + 2'(head_take) - 2'(pop);
+      evt_valid <= next_valid;
+      evt_last <= next_valid & next_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      evt_data <= head_source.data;
-      head_pair <= head_source.pair;
-    end
-  end
+  // EVENT STREAM
+  beat_t front_beat;
+
+  assign front_beat = head_front ? head_beat[1] : head_beat[0];
+  assign evt_data = front_beat.data;
 
   // CREDITS AND COUNTERS
+  // What the front beat counts is decoded from the head registers, so evt_ready only gates it.
+  logic [1:0] front_hits;
+  logic       front_flagged;
+
+  assign front_hits[1] = evt_valid & ~front_beat.data[63] & front_beat.pair;
+  assign front_hits[0] = evt_valid & ~front_beat.data[63] & ~front_beat.pair;
+  assign front_flagged = evt_last & (|front_beat.data[FLAGS-1:0]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_return <= 2'd0;
@@ -210,13 +347,9 @@ module output_packer
       count_hits_sent <= 2'd0;
     end else begin
       credit_return <= 2'(pop) + 2'(unused_credit);
-      count_event_sent <= pop & evt_last;
-      count_event_flagged <= pop & evt_last & (|evt_data[FLAGS-1:0]);
-      if (pop && !evt_data[63]) begin
-        count_hits_sent <= head_pair ? 2'd2 : 2'd1;
-      end else begin
-        count_hits_sent <= 2'd0;
-      end
+      count_event_sent <= evt_ready & evt_last;
+      count_event_flagged <= evt_ready & front_flagged;
+      count_hits_sent <= {2{evt_ready}} & front_hits;
     end
   end
 

@@ -13,48 +13,50 @@ module roi_filter
   output logic [1:0]  filter_keep
 );
 
-  // SET OF THE WORD
+  localparam int GROUP_SIZE = 3;
+  localparam int GROUPS = (ROI_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
+
+  // STAGE A: SET AND HITS OF THE WORD
+  // The set is selected and registered on its own, apart from the compares, because its select
+  // reaches every bit of the rectangles and leaves no room for the compares in the same cycle.
+  // The select is the set of the last word before this one, held in a one-hot register beside
+  // the sets. Every event starts with its header word, so for a data word it is the word's own
+  // set, and the rectangles of other words are never used.
+  logic [ROI_SETS-1:0]        held_set;
   rectangle_t [ROI_COUNT-1:0] set_rectangles;
   logic [ROI_COUNT-1:0]       set_valid;
+  rectangle_t [ROI_COUNT-1:0] stage_a_rectangles;
+  logic [ROI_COUNT-1:0]       stage_a_rectangle_valid;
+  logic                       stage_a_valid;
+  logic [1:0]                 stage_a_kind;
+  logic [1:0]                 stage_a_set;
+  logic [1:0]                 stage_a_halves;
+  logic [63:0]                stage_a_data;
+  logic                       data_arrives;
 
-  always_comb begin
-    case (gather_word.set)
-      2'd0: begin
-        set_rectangles = rectangles[0];
-        set_valid = rectangle_valid[0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_set <= ROI_SETS'(1);
+    end else begin
+      if (data_arrives) begin
+        assert (held_set[gather_word.set]);
       end
-      2'd1: begin
-        set_rectangles = rectangles[1];
-        set_valid = rectangle_valid[1];
+      if (gather_word.valid) begin
+        for (int set = 0; set < ROI_SETS; set++) begin
+          held_set[set] <= gather_word.set == 2'(set);
+        end
       end
-      default: begin
-        set_rectangles = rectangles[2];
-        set_valid = rectangle_valid[2];
-      end
-    endcase
+    end
   end
 
-  // STAGE A: ROW AND COLUMN COMPARES
-  logic [1:0][9:0]           hit_row;
-  logic [1:0][7:0]           hit_column;
-  logic [1:0][ROI_COUNT-1:0] contained;
-  logic [1:0][ROI_COUNT-1:0] stage_a_contained;
-  logic                      stage_a_valid;
-  logic [1:0]                stage_a_kind;
-  logic [1:0]                stage_a_set;
-  logic [1:0]                stage_a_halves;
-  logic [63:0]               stage_a_data;
-
-  for (genvar hit = 0; hit < 2; hit++) begin : g_hit
-    assign hit_row[hit] = gather_word.data[32*hit+HIT_ROW_MSB:32*hit+HIT_ROW_LSB];
-    assign hit_column[hit] = gather_word.data[32*hit+HIT_COLUMN_MSB:32*hit+HIT_COLUMN_LSB];
-
-    for (genvar entry = 0; entry < ROI_COUNT; entry++) begin : g_entry
-      assign contained[hit][entry] = set_valid[entry]
-                                   & (hit_row[hit] >= set_rectangles[entry].first_row)
-                                   & (hit_row[hit] <= set_rectangles[entry].last_row)
-                                   & (hit_column[hit] >= set_rectangles[entry].first_column)
-                                   & (hit_column[hit] <= set_rectangles[entry].last_column);
+  always_comb begin
+    set_rectangles = '0;
+    set_valid = '0;
+    for (int set = 0; set < ROI_SETS; set++) begin
+      if (held_set[set]) begin
+        set_rectangles = set_rectangles | rectangles[set];
+        set_valid = set_valid | rectangle_valid[set];
+      end
     end
   end
 
@@ -71,25 +73,70 @@ module roi_filter
     stage_a_set <= gather_word.set;
     stage_a_halves <= gather_word.halves;
     stage_a_data <= gather_word.data;
-    stage_a_contained <= contained;
+    stage_a_rectangles <= set_rectangles;
+    stage_a_rectangle_valid <= set_valid;
   end
 
-  // STAGE B: KEEP BITS
-  logic        data_word;
-  logic [1:0]  hit_contained;
-  logic        stage_b_valid;
-  logic [1:0]  stage_b_kind;
-  logic [1:0]  stage_b_set;
-  logic [1:0]  stage_b_halves;
-  logic [63:0] stage_b_data;
+  // HIT COPIES
+  // Each group of three rectangles takes its own copy of the hit coordinates, loaded only for a
+  // data word while some set has a rectangle in the group. A copy then drives a few compares
+  // and can sit beside them, and the compares of unused groups stay still.
+  logic [GROUPS-1:0]           group_used;
+  logic [GROUPS-1:0][1:0][9:0] hit_row;
+  logic [GROUPS-1:0][1:0][7:0] hit_column;
 
-  assign data_word = stage_a_kind == WORD_DATA;
+  assign data_arrives = gather_word.valid & (gather_word.kind == WORD_DATA);
 
-  always_comb begin
-    for (int hit = 0; hit < 2; hit++) begin
-      hit_contained[hit] = |stage_a_contained[hit];
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_used[group] = rectangle_valid[0][GROUP_SIZE*group]
+                             | rectangle_valid[1][GROUP_SIZE*group]
+                             | rectangle_valid[2][GROUP_SIZE*group];
+
+    always_ff @(posedge clk) begin
+      if (data_arrives && group_used[group]) begin
+        hit_row[group][0] <= gather_word.data[HIT_ROW_MSB:HIT_ROW_LSB];
+        hit_row[group][1] <= gather_word.data[32+HIT_ROW_MSB:32+HIT_ROW_LSB];
+        hit_column[group][0] <= gather_word.data[HIT_COLUMN_MSB:HIT_COLUMN_LSB];
+        hit_column[group][1] <= gather_word.data[32+HIT_COLUMN_MSB:32+HIT_COLUMN_LSB];
+      end
     end
   end
+
+  // STAGE B: ROW AND COLUMN COMPARES, KEEP BITS
+  logic [1:0][ROI_COUNT-1:0] contained;
+  logic [1:0][GROUPS-1:0]    group_contained;
+  logic [1:0]                hit_contained;
+  logic                      data_word;
+  logic                      stage_b_valid;
+  logic [1:0]                stage_b_kind;
+  logic [1:0]                stage_b_set;
+  logic [1:0]                stage_b_halves;
+  logic [63:0]               stage_b_data;
+
+  for (genvar hit = 0; hit < 2; hit++) begin : g_hit
+    for (genvar entry = 0; entry < ROI_COUNT; entry++) begin : g_entry
+      localparam int GROUP = entry / GROUP_SIZE;
+
+      assign contained[hit][entry] = stage_a_rectangle_valid[entry]
+                                   & (hit_row[GROUP][hit] >= stage_a_rectangles[entry].first_row)
+                                   & (hit_row[GROUP][hit] <= stage_a_rectangles[entry].last_row)
+                                   & (hit_column[GROUP][hit] >= stage_a_rectangles[entry].first_column)
+                                   & (hit_column[GROUP][hit] <= stage_a_rectangles[entry].last_column);
+    end
+
+    // The reduction goes by group first, so that neighbouring rectangles are joined before
+    // their result crosses the array.
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int FIRST = GROUP_SIZE * group;
+      localparam int LAST = (FIRST + GROUP_SIZE > ROI_COUNT) ? ROI_COUNT - 1 : FIRST + GROUP_SIZE - 1;
+
+      assign group_contained[hit][group] = |contained[hit][LAST:FIRST];
+    end
+
+    assign hit_contained[hit] = |group_contained[hit];
+  end
+
+  assign data_word = stage_a_kind == WORD_DATA;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
