@@ -2,7 +2,8 @@ Samoa-ROI design review
 =======================
 
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through
-it. A second reading of the plan added the cases S1 to S5. Each row gives the failing case, how
+it. A second reading of the plan added the cases S1 to S5, and the protocol models added M1 and
+M2. Each row gives the failing case, how
 serious it is, the fix now in the specification, and the bench run, model or flow run that covers
 it. Bench runs are named as in the test plan (``+test=NAME``), and models as in the model notes.
 
@@ -39,7 +40,8 @@ Serious
    * - R4
      - Tables chosen by frame tag modulo 3 overwrite a table one frame back at the tag wrap.
      - The writer takes the tables in turn with its own counter, and the gather matches tags.
-     - ``realtime`` (more than 16 frames), model ``ring_messages``
+     - ``realtime`` (more than 16 frames), model ``ring_messages`` (the writer's counter across
+       every tag wrap)
    * - R5
      - ROI membership recomputed only on a group change uses the last event's rectangles for the
        first hits of the next event.
@@ -87,6 +89,33 @@ Serious
        (N, 0) stalls and then loses its hits.
      - A lap bit on every ring address, used in the read bound and overwrite compares.
      - ``realtime`` (full ring, late trigger), models
+
+Found by the models
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - Frame F is damaged and the links recover k1 frames later. That frame is damaged too, and
+       the links recover k2 frames later. With k1 + k2 = 16 the new frame takes F's tag while F's
+       table is still valid, so a trigger for that tag finds two tables.
+     - Open. Rule: at each table open, the writer clears every other table whose frame is not one
+       or two behind the new one, and the gather treats a cleared table as reopened. The RTL does
+       not have it yet.
+     - model ``ring_messages`` (with the rule); bench case not written yet
+   * - M2
+     - An event ends at once with the overwritten flag while its table read is in flight, and
+       the return arrives with no event to take it, or the next event takes it.
+     - An event ends only after its table read has returned, and that return is dropped. In the
+       RTL a table read returns in the next cycle and the next event starts later, so the case
+       needs an assertion rather than a pin-level test.
+     - model ``ring_messages``; RTL assertion not written yet
 
 Minor
 -----
