@@ -11,26 +11,31 @@ module hit_input
   output logic [LINKS-1:0][31:0] link_word
 );
 
-  // PIN REGISTERS
-  // Nothing sits in front of these flops, since the link input delay takes 40% of the period.
-  logic [LINKS-1:0] link_valid;
+  // WORD KIND
+  // Hit and marker are decoded in front of the flops, so the writer's order checks and
+  // compaction start from a register. One gate fits easily in the 60% of the period that the
+  // link input delay leaves.
+  logic [LINKS-1:0] pin_hit;
+  logic [LINKS-1:0] pin_marker;
 
+  for (genvar link = 0; link < LINKS; link++) begin : g_link
+    assign pin_hit[link] = hit_valid[link] & ~hit_data[link][LINK_MARKER];
+    assign pin_marker[link] = hit_valid[link] & hit_data[link][LINK_MARKER];
+  end
+
+  // PIN REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_valid <= '0;
+      link_hit <= '0;
+      link_marker <= '0;
     end else begin
-      link_valid <= hit_valid;
+      link_hit <= pin_hit;
+      link_marker <= pin_marker;
     end
   end
 
   always_ff @(posedge clk) begin
     link_word <= hit_data;
-  end
-
-  // WORD KIND
-  for (genvar link = 0; link < LINKS; link++) begin : g_link
-    assign link_hit[link] = link_valid[link] & ~link_word[link][LINK_MARKER];
-    assign link_marker[link] = link_valid[link] & link_word[link][LINK_MARKER];
   end
 
 endmodule

@@ -51,11 +51,20 @@ module reg_bank
   localparam logic [31:0] ID = {16'h5352, 8'h01, 8'(ROI_COUNT)};
 
   // ACCESS
-  // The acknowledge is the synchronized request one cycle late, so every rising edge of the
-  // request makes exactly one access.
-  logic request_synced;
-  logic access;
-  logic write_access;
+  // The access is decoded in the first cycle of a synchronized request and made in the next,
+  // and the acknowledge rises with the read data at the end of it. Every rising edge of the
+  // request makes exactly one access. The command stays in its holding registers until the
+  // acknowledge is seen, so the decode needs no copy of it.
+  localparam int SELECTS = COUNTERS + 2;
+  localparam int SELECT_CONTROL = COUNTERS;
+  localparam int SELECT_SCRATCH = COUNTERS + 1;
+
+  logic               request_synced;
+  logic               request_seen;       // request_synced one cycle late
+  logic               access;             // first cycle of a request
+  logic [SELECTS-1:0] write_decode;
+  logic               access_made;
+  logic [SELECTS-1:0] write_select;       // counters, then CONTROL and SCRATCH
 
   sync_cell u_request_sync (
     .clk   (clk),
@@ -64,15 +73,28 @@ module reg_bank
     .q     (request_synced)
   );
 
-  assign access = request_synced & ~core_ack;
-  assign write_access = access & command_write;
+  assign access = request_synced & ~request_seen;
+
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      write_decode[index] = command_address == ADDRESS_COUNTERS + 8'(index);
+    end
+    write_decode[SELECT_CONTROL] = command_address == ADDRESS_CONTROL;
+    write_decode[SELECT_SCRATCH] = command_address == ADDRESS_SCRATCH;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_seen <= 1'b0;
+      access_made <= 1'b0;
+      write_select <= '0;
       core_ack <= 1'b0;
       core_running <= 1'b0;
     end else begin
-      core_ack <= request_synced;
+      request_seen <= request_synced;
+      access_made <= access;
+      write_select <= (access && command_write) ? write_decode : '0;
+      core_ack <= request_seen;
       core_running <= 1'b1;
     end
   end
@@ -81,21 +103,18 @@ module reg_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trigger_enable <= 1'b1;
-    end else if (write_access && command_address == ADDRESS_CONTROL) begin
+    end else if (write_select[SELECT_CONTROL]) begin
       trigger_enable <= command_wdata[0];
     end
   end
 
   // SCRATCH
-  logic        scratch_write;
   logic        scratch_clk;
   logic [31:0] scratch;
 
-  assign scratch_write = write_access & (command_address == ADDRESS_SCRATCH);
-
   clock_gate u_scratch_gate (
     .clk       (clk),
-    .enable    (scratch_write),
+    .enable    (write_select[SELECT_SCRATCH]),
     .scan_en   (scan_en),
     .gated_clk (scratch_clk)
   );
@@ -109,10 +128,15 @@ module reg_bank
   end
 
   // COUNTERS
-  // A write replaces the old count, and the increment of the same cycle is still added.
+  // A write replaces the old count, and the increment of the same cycle is still added. The
+  // carry out of the low half is registered and added to the high half in the next cycle, so
+  // no carry chain is longer than 16 bits. A count is therefore its high half plus the pending
+  // carry, and the read adds it in.
   logic [COUNTERS-1:0][2:0]  increment;
   logic [COUNTERS-1:0][31:0] counter;
-  logic [COUNTERS-1:0][31:0] counter_base;
+  logic [COUNTERS-1:0]       carry;      // pending carry into the high half
+  logic [COUNTERS-1:0][31:0] counter_next;
+  logic [COUNTERS-1:0]       carry_next;
 
   assign increment[0] = count_hits_written;
   assign increment[1] = count_hits_truncated;
@@ -124,23 +148,27 @@ module reg_bank
   assign increment[7] = {2'd0, count_event_flagged};
   assign increment[8] = {1'd0, count_hits_sent};
 
-  always_comb begin
-    for (int index = 0; index < COUNTERS; index++) begin
-      if (write_access && command_address == ADDRESS_COUNTERS + 8'(index)) begin
-        counter_base[index] = command_wdata;
-      end else begin
-        counter_base[index] = counter[index];
-      end
-    end
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic [31:0] count;
+    logic [15:0] low_base;
+    logic [16:0] low_sum;
+    logic [15:0] high_next;
+
+    assign count = counter[index];
+    assign low_base = write_select[index] ? command_wdata[15:0] : count[15:0];
+    assign low_sum = {1'b0, low_base} + 17'(increment[index]);
+    assign high_next = write_select[index] ? command_wdata[31:16] : count[31:16] + 16'(carry[index]);
+    assign counter_next[index] = {high_next, low_sum[15:0]};
+    assign carry_next[index] = low_sum[16];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter <= '0;
+      carry <= '0;
     end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        counter[index] <= counter_base[index] + 32'(increment[index]);
-      end
+      counter <= counter_next;
+      carry <= carry_next;
     end
   end
 
@@ -164,6 +192,7 @@ module reg_bank
 
   // READ
   logic [31:0] read_value;
+  logic        read_carry;
   logic        read_clk;
 
   always_comb begin
@@ -175,9 +204,11 @@ module reg_bank
       ADDRESS_SCRATCH:     read_value = scratch;
       default:             read_value = '0;
     endcase
+    read_carry = 1'b0;
     for (int index = 0; index < COUNTERS; index++) begin
       if (command_address == ADDRESS_COUNTERS + 8'(index)) begin
         read_value = counter[index];
+        read_carry = carry[index];
       end
     end
   end
@@ -185,13 +216,13 @@ module reg_bank
   // Every access loads the read data, so a write returns the register as it was before it.
   clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (access),
+    .enable    (access_made),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    core_rdata <= read_value;
+    core_rdata <= {read_value[31:16] + 16'(read_carry), read_value[15:0]};
   end
 
 endmodule
