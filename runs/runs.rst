@@ -141,8 +141,19 @@ ties included, and the area is theirs. No run has been routed yet, so no DRC cou
      - 34,912
      - 678,292
      - place-repair
+   * - full-6
+     - pipelined, 18 ROIs
+     - placed, setup repaired
+     - +0.033
+     - 0.0
+     - -0.153
+     - 
+     - 
+     - 37,554
+     - 801,000
+     - place-pipelined
 
-At 8.5106 ns, full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
+At 8.5106 ns, full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record
 roi-count. The RTL changed between full-1, full-2, full-4 and the release run, while the units
 were being written.
