@@ -34,7 +34,12 @@ the synthesis and the check can recompute the utilization.
      - Core (um)
      - Ratio
      - Utilization
-   * - 18
+   * - 18, pipelined RTL
+     - 731,118
+     - 4,950.24 x 1,043.28
+     - 4.74
+     - 51.9%
+   * - 18, first RTL
      - 605,440
      - 4,950.24 x 994.14
      - 4.98
@@ -45,8 +50,10 @@ the synthesis and the check can recompute the utilization.
      - 4.68
      - 52.0%
 
-At ``ROI_COUNT`` = 18 the cells take 0.60 mm2, as planned, and the strip is 5.0:1. The channel
-between the bank rows is then 611 um high. The die is the core, since the block has no ring.
+At ``ROI_COUNT`` = 18 the first RTL's cells took 0.60 mm2, as planned, and the strip was 5.0:1.
+The pipelining that placement timing asked for brought them to 0.73 mm2, so the core is now
+1,043 um high and the strip 4.7:1, with a channel of 660 um between the bank rows (run record
+place-pipelined). The die is the core, since the block has no ring.
 
 Bank rows
 ---------

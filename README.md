@@ -17,14 +17,17 @@ GDS and the full sign-off run are not built yet, so the design is not signed off
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 4,096-hit event | at most 2,260 cycles | 2,066 cycles | bench `workload` (`make bench`) |
+| Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | bench `workload` (`make bench`) |
 | Read latency without contention | at most 8 cycles | 7 cycles | bench `workload` |
-| Setup, 113 MHz, slow corner | WNS 0 or better | -0.265 ns (placed, ideal clocks) | runs/place-repair.rst |
-| Setup, 117.5 MHz, slow corner | WNS 0 or better | -0.604 ns (placed, ideal clocks) | runs/place-repair.rst |
-| Hold, fast corner | 0 or better | -0.205 ns (placed, ideal clocks, no hold repair) | runs/place-repair.rst |
-| Static IR drop | 3% per rail | 0.95% (estimate at an assumed 20% activity) | doc/floorplan.rst |
-| Cells | 31,000 planned | 31,019 logic cells at synthesis | runs/roi-count.rst |
+| Setup, 113 MHz, slow corner | WNS 0 or better | +0.033 ns (placed, ideal clocks) | runs/place-pipelined.rst |
+| Setup, 117.5 MHz, slow corner | WNS 0 or better | -0.306 ns (placed, ideal clocks) | runs/place-pipelined.rst |
+| Hold, fast corner | 0 or better | -0.153 ns (placed, ideal clocks, no hold repair) | runs/place-pipelined.rst |
+| Static IR drop | 3% per rail | 0.95% (estimate at an assumed 20% activity, first RTL) | doc/floorplan.rst |
+| Cells | 31,000 planned | 33,633 logic cells at synthesis (+8.5%) | runs/place-pipelined.rst |
 | ECO instances touched | at most 4% | not run | |
+
+Placed figures are from `make place` on commit a2d337f. No figure here comes from a routed,
+extracted layout yet.
 
 ## Layout of the repository
 
