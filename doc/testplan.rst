@@ -227,4 +227,25 @@ Not covered
   cannot tell that cycle from the one before, so such a fault passes the bounds.
 - The exact cycle of a refusal at the moment a set is freed, and the cycle-level timing of
   STATUS fields.
-- Events of 8,192 hits, which the 13-bit trailer count cannot hold. No run builds one.
+- Events of more than 4,096 hits. The trailer count has 14 bits, so it can hold the 8,192 hits
+  that one event may cover, but no run builds such an event.
+- The protocol models' open cases M1 (a frame tag repeated after two resynchronizations that add
+  up to 16 frames) and M2 (a table return after its event ended) in the design review.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant run on commit a2d337f caught enough to pass its bars (at least 26 of 30, and
+14 of 20 in control logic), and left these survivors. Each needs a better test, and none has one
+yet:
+
+- ``ring_ram``: ``~test_mode`` stuck at 1 in the SRAM enable. It shows only in test mode, which
+  no run enters. A run in capture mode (``test_mode`` 1, ``scan_en`` 0) whose events must not
+  return hits written in that mode would catch it.
+- ``frame_writer``: one bit of the table entry's hit count stuck at 0. No unit reads the count
+  back, so no pin shows it.
+- ``stitch_gather``: ``end_known`` stuck in the cut of an event whose frame N + 1 was damaged,
+  and the compare ``pointer_previous.group >= group_before`` inverted. Both lie on the
+  damaged-frame end path, which ``link_errors`` reaches with too few group positions.
+- ``roi_filter``: the one-hot set register's load condition inverted. Every run sends the words
+  of one event in consecutive bursts after its header, so the held set is right either way.
