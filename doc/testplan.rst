@@ -246,6 +246,5 @@ yet:
   back, so no pin shows it.
 - ``stitch_gather``: ``end_known`` stuck in the cut of an event whose frame N + 1 was damaged,
   and the compare ``pointer_previous.group >= group_before`` inverted. Both lie on the
-  damaged-frame end path, which ``link_errors`` reaches with too few group positions.
-- ``roi_filter``: the one-hot set register's load condition inverted. Every run sends the words
-  of one event in consecutive bursts after its header, so the held set is right either way.
+  damaged-frame end path. Why ``link_errors`` misses them has not been analysed yet.
+- ``roi_filter``: the one-hot set register's load condition inverted. Not analysed yet.
