@@ -25,5 +25,8 @@ ci-floorplan: check-floorplan check-floorplan-bad
 xcheck:
 	bash scripts/xcheck.sh
 
+scan-shift:
+	bash scripts/scan_shift.sh
+
 clean:
 	rm -rf build/*

@@ -70,3 +70,84 @@ check-floorplan-bad: $(BLOCK_BUILD)/place.odb
 	grep -q "MISS: all .* signal pins" $(BLOCK_BUILD)/floorplan_bad.log
 	grep -q "MISS: no signal or clock wire above" $(BLOCK_BUILD)/floorplan_bad.log
 	grep "MISS" $(BLOCK_BUILD)/floorplan_bad.log
+
+# BACK END
+# Each stage starts from the database of the one before, so a changed netlist reruns from
+# place.odb and a changed global route from groute.odb.
+SC_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+BACK_END_LIB := $(FLOW_LIB) flow/lib/corners.tcl flow/lib/repair.tcl
+
+.PHONY: cts groute route postroute final gds picture clock-report signoff
+
+cts: $(BLOCK_BUILD)/cts.odb
+groute: $(BLOCK_BUILD)/groute.odb
+route: $(BLOCK_BUILD)/route.odb
+postroute: $(BLOCK_BUILD)/postroute.odb
+final: $(BLOCK_BUILD)/final.odb
+gds: $(BLOCK_BUILD)/final.gds
+picture: $(BLOCK_BUILD)/final.png
+
+# CLOCK TREE AND TIMING REPAIR
+$(BLOCK_BUILD)/cts.odb: $(BLOCK_BUILD)/place.odb $(SDC_FILE) $(BACK_END_LIB) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
+	$(OPENROAD) -log $(BLOCK_BUILD)/cts.log flow/lib/cts.tcl
+
+# GLOBAL ROUTE, REPAIR AND ANTENNAS
+$(BLOCK_BUILD)/groute.odb: $(BLOCK_BUILD)/cts.odb $(SDC_FILE) $(BACK_END_LIB) flow/lib/groute.tcl
+	$(OPENROAD) -log $(BLOCK_BUILD)/groute.log flow/lib/groute.tcl
+
+# DETAILED ROUTE
+$(BLOCK_BUILD)/route.odb: $(BLOCK_BUILD)/groute.odb $(BACK_END_LIB) flow/lib/route.tcl
+	$(OPENROAD) -log $(BLOCK_BUILD)/route.log flow/lib/route.tcl
+
+# EXTRACTION AND TIMING REPAIR ON THE ROUTED WIRES
+$(BLOCK_BUILD)/route_slow.spef $(BLOCK_BUILD)/route_fast.spef &: $(BLOCK_BUILD)/route.odb flow/lib/platform.tcl flow/lib/extract.tcl
+	$(OPENROAD) -log $(BLOCK_BUILD)/extract.log flow/lib/extract.tcl
+
+$(BLOCK_BUILD)/postroute.odb: $(BLOCK_BUILD)/route.odb $(BLOCK_BUILD)/route_slow.spef $(BLOCK_BUILD)/route_fast.spef \
+    $(SDC_FILE) $(BACK_END_LIB) flow/lib/postroute.tcl
+	$(OPENROAD) -log $(BLOCK_BUILD)/postroute.log flow/lib/postroute.tcl
+
+# FILL, FINAL DATABASE AND DEF
+$(BLOCK_BUILD)/final.odb $(BLOCK_BUILD)/final.def &: $(BLOCK_BUILD)/postroute.odb $(SDC_FILE) $(BACK_END_LIB) flow/lib/final.tcl
+	$(OPENROAD) -log $(BLOCK_BUILD)/final.log flow/lib/final.tcl
+
+# GDS
+$(BLOCK_BUILD)/final.gds: $(BLOCK_BUILD)/final.def flow/lib/stream.py
+	$(FLOW_RUN) klayout -zz -r flow/lib/stream.py -rd design=$(DESIGN_TOP) \
+	  -rd def_file=$(BLOCK_BUILD)/final.def -rd gds_out=$@.partial \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -rd gds_files="$(SC_GDS) $(MACRO_GDS)" \
+	  2>&1 | tee $(BLOCK_BUILD)/stream.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.partial $@
+
+# LAYOUT PICTURE
+$(BLOCK_BUILD)/final.png: $(BLOCK_BUILD)/final.gds flow/lib/picture.py
+	$(FLOW_RUN) klayout -zz -r flow/lib/picture.py -rd gds_file=$< -rd png_file=$@ \
+	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd width=1500 -rd height=320
+
+# CLOCK SKEW, INSERTION DELAY AND UTILIZATION
+clock-report: $(BLOCK_BUILD)/final.odb
+	$(FLOW_RUN) scripts/clock_report.tcl $< 2>&1 | tee $(BLOCK_BUILD)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
+
+# SIGN-OFF
+# Every stage is built again from the checkout, then the sign-off command and the project's
+# own checks run. A check that fails stands as open when signoff/pending names it.
+SIGNOFF_CHECKS := xcheck scan-shift check-floorplan clock-report
+
+signoff:
+	rm -rf $(BLOCK_BUILD)
+	$(MAKE) --no-print-directory gds
+	status=0; \
+	signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BLOCK_BUILD)/signoff_$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending; then \
+	    echo "OPEN  $$check, see $(BLOCK_BUILD)/signoff_$$check.log"; \
+	  else \
+	    echo "FAIL  $$check, see $(BLOCK_BUILD)/signoff_$$check.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -4,7 +4,9 @@ Samoa-ROI runs
 Every run of the flow that decided something, failed ones too. Timing is at the slow corner with
 ideal clocks, 5% OCV and the 3% setup uncertainty at 8.8496 ns, hold at the fast corner. Overflow
 is global placement's final density overflow. Cells are the placed standard cells, buffers and
-ties included, and the area is theirs. No run has been routed yet, so no DRC count exists.
+ties included, and the area is theirs. A routed run gives instead the extracted timing with
+propagated clocks (from sign-off where it ran, hold the worst of both corners), global
+routing's overflow and the detailed router's final violation count. Fill is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +143,28 @@ ties included, and the area is theirs. No run has been routed yet, so no DRC cou
      - 34,912
      - 678,292
      - place-repair
+   * - route-1
+     - full, 18 ROIs
+     - filled, no post-route repair
+     - -1.400
+     - -118.0
+     - -0.377
+     - 0
+     - 0
+     - 41,873
+     - 727,874
+     - route-first
+   * - route-2
+     - full, 18 ROIs
+     - GDS, sign-off run failed
+     - -0.471
+     - -22.1
+     - -0.0003
+     - 0
+     - 0
+     - 42,154
+     - 731,285
+     - route-first
    * - full-6
      - pipelined, 18 ROIs
      - placed, setup repaired

@@ -1,0 +1,136 @@
+#!/bin/sh
+# Usage: scripts/clock_report.tcl DATABASE \
+for corner in slow fast; do env CLOCK_DB="$1" CLOCK_CORNER=$corner openroad -no_init -exit "$0" || exit 1; done; exit 0
+
+# One session a corner, so that no clock latency mixes the corners' libraries.
+proc fail {message} {
+  puts "clock report: $message"
+  exit 1
+}
+foreach name {CLOCK_DB CLOCK_CORNER PLATFORM_DIR SDC_FILE SLOW_LIB FAST_LIB MACRO_SLOW_LIB MACRO_FAST_LIB} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set; run it from make"
+  }
+}
+if {![file exists $::env(CLOCK_DB)]} {
+  fail "no database $::env(CLOCK_DB)"
+}
+set corner $::env(CLOCK_CORNER)
+set target_utilization 52.0
+
+# DATABASE AND VIEWS
+read_db $::env(CLOCK_DB)
+if {$corner eq "slow"} {
+  set libraries [concat $::env(SLOW_LIB) $::env(MACRO_SLOW_LIB)]
+} else {
+  set libraries [concat $::env(FAST_LIB) $::env(MACRO_FAST_LIB)]
+}
+foreach library $libraries {
+  read_liberty $library
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::env(SDC_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# PARASITICS
+# Extracted when the database is routed, else estimated from placement.
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set spef [file rootname $::env(CLOCK_DB)]_clock_$corner.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics placement
+}
+sta::worst_slack_cmd max
+
+# LATENCY AT EVERY SINK
+# The latency of a sink is the mean of its early and late arrival of the rising edge. Clock
+# gates are left out, since they are branch points and not sinks.
+puts "clock report: $corner corner, $parasitics parasitics, mode func"
+puts [format "%-8s %-6s %6s %8s %8s %8s %8s" clock sinks count min_ns mean_ns max_ns skew_ns]
+foreach clock {core_clk reg_clk} {
+  set latencies {flops {} macros {}}
+  set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter is_clock]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter is_clock]
+    }
+  }
+  set seen {}
+  foreach pin $pins {
+    if {[dict exists $seen [get_full_name $pin]]} {
+      continue
+    }
+    dict set seen [get_full_name $pin] 1
+    set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "macros" : "flops"}]
+    set vertex [lindex [$pin vertices] 0]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    if {$late eq "NULL" || $early eq "NULL"} {
+      # An SRAM's test clock is tied off.
+      if {$kind eq "macros"} {
+        continue
+      }
+      fail "no clock arrival at [get_full_name $pin]"
+    }
+    if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      continue
+    }
+    set latency [expr {([sta::time_sta_ui [$late arrival]] + [sta::time_sta_ui [$early arrival]]) / 2}]
+    dict lappend latencies $kind $latency
+  }
+  dict set latencies all [concat [dict get $latencies flops] [dict get $latencies macros]]
+  if {![llength [dict get $latencies flops]]} {
+    fail "$clock reaches no flip-flop"
+  }
+  foreach kind {all flops macros} {
+    set values [dict get $latencies $kind]
+    if {![llength $values]} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%-8s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $clock $kind [llength $values] $low $mean $high [expr {$high - $low}]]
+  }
+}
+
+# UTILIZATION
+# At the floorplan from the cell area that it stored, and now from the placed cells, fill
+# and antenna diodes aside.
+if {$corner eq "slow"} {
+  set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
+  if {$property eq "NULL"} {
+    fail "the database has no floorplan_cell_area"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set macro_area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && [$master getName] ne "sg13g2_antennanp"} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set floorplan [expr {100 * ($macro_area + [$property getValue]) / $core_area}]
+  set final [expr {100 * ($macro_area + $cell_area) / $core_area}]
+  puts [format "utilization at the floorplan %.1f%% (target %.1f%%), now %.1f%%, cells %.0f um2 at the floorplan and %.0f um2 now" \
+    $floorplan $target_utilization $final [$property getValue] $cell_area]
+}
