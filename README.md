@@ -8,12 +8,17 @@ trigger sends the hits of one integration period that lie in the trigger's recta
 as an event frame on a 64-bit stream. It is a flat block in IHP SG13G2, built for 113 MHz, with a
 117.5 MHz revision to follow by timing ECO on the routed database.
 
-The layout picture is added once the routed database exists.
+![Routed layout of the earlier RTL, 4.95 mm by 0.99 mm](runs/route-first.png)
+
+The picture is the first routed pass (runs/route-first.rst), on the RTL before the timing
+pipelining.
 
 ## Status
 
-The RTL is complete and passes its bench. The flow runs through placement. Clock tree, routing,
-GDS and the full sign-off run are not built yet, so the design is not signed off.
+The RTL is complete and passes its bench. The flow runs from synthesis to GDS, and `make signoff`
+rebuilds every stage and runs the sign-off command and the project's own checks. The one whole
+sign-off run so far judged a layout of the RTL before its timing pipelining, and failed (runs/route-first.rst),
+so the design is not signed off. RTL freeze has not been declared.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,8 +31,9 @@ GDS and the full sign-off run are not built yet, so the design is not signed off
 | Cells | 31,000 planned | 33,633 logic cells at synthesis (+8.5%) | runs/place-pipelined.rst |
 | ECO instances touched | at most 4% | not run | |
 
-Placed figures are from `make place` on commit a2d337f. No figure here comes from a routed,
-extracted layout yet.
+Placed figures are from `make place` on commit a2d337f. The routed, extracted figures of the
+earlier RTL are in runs/route-first.rst: sign-off read -0.471 ns of setup at the slow corner and
+-0.0003 ns of hold at the fast corner, with core_clk's port skew at 0.83 ns against 0.5 ns.
 
 ## Layout of the repository
 
