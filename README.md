@@ -64,4 +64,12 @@ The test command is `.ci/run`, which runs:
 - `make ci-floorplan`: the floorplan and scan check on the placed database, and its bad case
 - `make xcheck`: the four-state reset simulation
 
+Outside CI:
+
+- `make signoff`: rebuilds every stage from an empty build folder to GDS (about an hour and a
+  half on 8 threads), then runs `signoff run signoff/samoa_roi.toml` and the project's own checks
+  (`make xcheck`, `make scan-shift`, `make check-floorplan`, `make clock-report`)
+- `make model`: the Murphi models of the ring protocol (Debian's `rumur`, about 6 minutes)
+- `make scan-shift`: a shift through all nine scan chains of the placed or final netlist
+
 `signoff` verdicts other than SIGNOFF PASS are not sign-off.
