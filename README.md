@@ -66,9 +66,10 @@ The test command is `.ci/run`, which runs:
 
 Outside CI:
 
-- `make signoff`: rebuilds every stage from an empty build folder to GDS (about an hour and a
-  half on 8 threads), then runs `signoff run signoff/samoa_roi.toml` and the project's own checks
-  (`make xcheck`, `make scan-shift`, `make check-floorplan`, `make clock-report`)
+- `make signoff`: rebuilds every stage from an empty build folder to GDS (the first routed pass
+  took about 65 minutes on 4 to 8 threads), then runs `signoff run signoff/samoa_roi.toml` and
+  the project's own checks (`make xcheck`, `make scan-shift`, `make check-floorplan`,
+  `make clock-report`)
 - `make model`: the Murphi models of the ring protocol (Debian's `rumur`, about 6 minutes)
 - `make scan-shift`: a shift through all nine scan chains of the placed or final netlist
 
