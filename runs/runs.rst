@@ -176,6 +176,17 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 37,554
      - 801,000
      - place-pipelined
+   * - signoff-1
+     - pipelined, 18 ROIs
+     - GDS, ``make signoff`` from a clean checkout
+     - -0.934
+     - -6.7
+     - -0.028
+     - 0
+     - 0
+     - 46,058
+     - 877,054
+     - route-first
 
 At 8.5106 ns, full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record

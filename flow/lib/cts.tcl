@@ -8,6 +8,11 @@ load_stage place
 read_constraints $::env(SDC_FILE) flow
 set reach [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the neighbours see one known load
+# and one known drive.
+buffer_ports -inputs -outputs
+
 # STATIC NETS
 # repair_design passes over a net that case analysis holds constant. test_mode reaches SRAMs
 # and reset bypasses along the whole strip, and left as one net it drew 177 antenna diodes
@@ -33,8 +38,9 @@ estimate_parasitics -placement
 report_corners cts_tree
 
 # TIMING REPAIR
-# Hold is repaired at both corners in one pass. The bank pins beside the center gap need
-# about 1 ns of minimum delay at the slow corner, and their delay cells join the bank fences.
+# Hold is repaired at both corners in one pass, since the SRAM inputs bind at the slow corner.
+# Most of their delay cells go onto the write lanes near the center, and the few that drive
+# one bank's pins alone join its fence.
 repair_timing -setup -skip_pin_swap
 remove_buffer_chains 4
 repair_timing -setup -skip_pin_swap -skip_buffering
