@@ -75,6 +75,7 @@ module frame_writer
   logic [LINKS-1:0] link_at_boundary;   // links that have sent a group 191 marker while looking
   logic [3:0]       boundary_next;      // tag of link 0's group 191 marker while looking, plus one
   hit_address_t     address;            // the next hit to be stored
+  logic             half;               // copy of address.half for the compaction
   hit_address_t     last_end;           // end of the last closed group
   logic [31:0]      held;               // low hit of the word at address when address.half is 1
   logic             held_stored;        // held hit already written as a low half-word
@@ -159,36 +160,40 @@ module frame_writer
     end
   end
 
-  // The close of group 191 is formed again from the constant compares, so the frame end does not
-  // wait for the open group compares and the error.
-  logic [LINKS-1:0] end_ready;          // link ended and silent, or sends a correct group 191 marker
+  // A frame starts when every link is ready for it: while storing, each link has ended group
+  // 191 and stays silent or sends a correct group 191 marker now, and while searching, each has
+  // sent a group 191 marker. The close of group 191 is thus formed again from the constant
+  // compares, so the frame start does not wait for the open group compares and the error.
+  logic [LINKS-1:0] start_ready;
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      if (link_ended[link]) begin
-        end_ready[link] = ~link_hit[link] & ~link_marker[link];
+      if (!writing) begin
+        start_ready[link] = link_at_boundary[link] | boundary_marker[link];
+      end else if (link_ended[link]) begin
+        start_ready[link] = ~link_hit[link] & ~link_marker[link];
       end else begin
-        end_ready[link] = boundary_marker[link] & (marker_frame[link] == frame_check);
+        start_ready[link] = boundary_marker[link] & (marker_frame[link] == frame_check);
       end
     end
   end
 
-  assign frame_end = writing & (open_group == 8'(LAST_GROUP)) & (&end_ready);
+  assign frame_start = (~writing | (open_group == 8'(LAST_GROUP))) & (&start_ready);
+  assign frame_end = writing & frame_start;
 
-  // A resume needs writing at 0, so it does not wait for the order checks.
   assign searching = ~writing | error;
   assign boundary_links = link_at_boundary | (boundary_marker & (writing ? error_before : {LINKS{1'b1}}));
-  assign resume = ~writing & (&(link_at_boundary | boundary_marker));
-  assign frame_start = frame_end | resume;
+  assign resume = ~writing & frame_start;
 
-  // The boundary tag is kept already incremented, so the resume only selects.
+  // The next frame is chosen by the writer state alone, since it is taken only at a frame start.
+  // The boundary tag is kept already incremented, so the frame start only selects.
   assign marker_next = marker_frame[0] + 4'd1;
 
   always_comb begin
-    if (resume) begin
-      next_frame = boundary_marker[0] ? marker_next : boundary_next;
-    end else begin
+    if (writing) begin
       next_frame = frame + 4'd1;
+    end else begin
+      next_frame = boundary_marker[0] ? marker_next : boundary_next;
     end
   end
 
@@ -246,7 +251,7 @@ module frame_writer
   always_comb begin
     logic [2:0] total;
     for (int n = 0; n <= LINKS; n++) begin
-      total = hits_below[n] + 3'(address.half);
+      total = hits_below[n] + 3'(half);
       step_one[n] = total[2:1] == 2'd1;
       step_two[n] = total[2:1] == 2'd2;
       ends_odd[n] = total[0];
@@ -265,7 +270,7 @@ module frame_writer
     stored = 3'd0;
     step_one_cut = 1'b0;
     step_two_cut = 1'b0;
-    ends_odd_cut = address.half;
+    ends_odd_cut = half;
     if (writing) begin
       stored = hits_below[LINKS];
       step_one_cut = step_one[LINKS];
@@ -321,10 +326,10 @@ module frame_writer
   always_comb begin
     logic [2:0] position;
     slot = '0;
-    if (address.half) begin
+    if (half) begin
       slot[0] = held;
     end
-    position = 3'(address.half);
+    position = 3'(half);
     for (int link = 0; link < LINKS; link++) begin
       for (int index = 0; index < 4; index++) begin
         if (link_hit[link] && position == 3'(index)) begin
@@ -342,8 +347,8 @@ module frame_writer
   logic held_from_slot_two;             // a total of three or more
   logic held_from_link_three;           // a total of five
 
-  assign held_from_slot_two = address.half ? (hits_below[LINKS] >= 3'd2) & room_for[1] : (hits_below[LINKS] >= 3'd3) & room_for[2];
-  assign held_from_link_three = address.half & (&link_hit) & room_for[3];
+  assign held_from_slot_two = half ? (hits_below[LINKS] >= 3'd2) & room_for[1] : (hits_below[LINKS] >= 3'd3) & room_for[2];
+  assign held_from_link_three = half & (&link_hit) & room_for[3];
 
   always_comb begin
     if (held_from_link_three) begin
@@ -391,7 +396,7 @@ module frame_writer
   lane_word_t word_b;
 
   assign word_a_full = step_one_cut | step_two_cut;
-  assign word_a_half = close & address.half & ~held_stored;
+  assign word_a_half = close & half & ~held_stored;
   assign word_a_valid = word_a_full | word_a_half;
   assign word_b_valid = step_two_cut;
 
@@ -452,6 +457,7 @@ module frame_writer
       link_at_boundary <= '0;
       boundary_next <= '0;
       address <= '0;
+      half <= 1'b0;
       last_end <= '0;
       held_stored <= 1'b0;
       held_lost <= 1'b0;
@@ -505,6 +511,15 @@ module frame_writer
 
       address <= address_next;
 
+      // The address register also drives the gather, so the compaction by the link pins takes a
+      // copy of its half bit. While the writer searches, the copy follows the resume address
+      // instead, which keeps synthesis from merging it with the address register.
+      if (writing) begin
+        half <= ends_odd_cut;
+      end else begin
+        half <= last_end.half;
+      end
+
       // A resume comes two cycles after a close at the earliest, so the end address is taken
       // from the W1 copy, off the close's fanout.
       if (flags_w1.close) begin
@@ -514,7 +529,7 @@ module frame_writer
       if (resume) begin
         held_stored <= 1'b1;
         held_lost <= last_end.half;
-      end else if (close && address.half) begin
+      end else if (close && half) begin
         held_stored <= 1'b1;
       end else if (stored_clean != 3'd0) begin
         held_stored <= 1'b0;
