@@ -105,17 +105,22 @@ Found by the models
      - Frame F is damaged and the links recover k1 frames later. That frame is damaged too, and
        the links recover k2 frames later. With k1 + k2 = 16 the new frame takes F's tag while F's
        table is still valid, so a trigger for that tag finds two tables.
-     - Open. Rule: at each table open, the writer clears every other table whose frame is not one
-       or two behind the new one, and the gather treats a cleared table as reopened. The RTL does
-       not have it yet.
-     - model ``ring_messages`` (with the rule); bench case not written yet
+     - At each table open the pointer tables clear every other table whose frame is not one or
+       two behind the new one, in the open's first cycle. The gather finds a cleared table not
+       valid, as it finds a reopened one, so a trigger for its frame is out of range and an event
+       that still needs it ends with the overwritten flag.
+     - model ``ring_messages`` (with the rule); ``link_errors`` reaches the clear, but no bench
+       run has two resynchronizations that add up to 16 frames
    * - M2
      - An event ends at once with the overwritten flag while its table read is in flight, and
        the return arrives with no event to take it, or the next event takes it.
      - An event ends only after its table read has returned, and that return is dropped. In the
-       RTL a table read returns in the next cycle and the next event starts later, so the case
-       needs an assertion rather than a pin-level test.
-     - model ``ring_messages``; RTL assertion not written yet
+       RTL a table read returns in the cycle after its grant, a read can still leave in the first
+       drain cycle, and the next event starts only after the tail cycle, so the case needs an
+       assertion rather than a pin-level test.
+     - model ``ring_messages``; assertion in ``stitch_gather`` that every return follows a grant
+       to the event still in progress, in every bench run. No bench run ends an event with a
+       table read in flight.
 
 Minor
 -----

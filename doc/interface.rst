@@ -113,6 +113,10 @@ A frame is damaged by any of these:
 The block then marks the frame's table damaged, stores nothing more, and waits for the next frame
 boundary (a marker for group 191 on every link, counted from the error on). It resumes with the
 tag of link 0's marker plus one. Frames between the damaged one and the resumed one have no table.
+When a frame starts, the block also clears the table of every frame whose tag is not one or two
+below the new frame's tag (modulo 16). Only a resumption leaves such a table, and clearing it
+keeps one tag from naming two tables. A trigger for a frame whose table was cleared is out of
+range, and an event that still needs such a table ends with the overwritten flag.
 
 Hits past the 4,096th of a frame are dropped and counted, and the frame is marked truncated.
 

@@ -221,8 +221,7 @@ What the models found
 ---------------------
 
 Each case below failed a model with the rule left out, within ten seconds, and each is a test
-for the bench. The specification does not have the first two rules. It has the others, and the
-models confirm them.
+for the bench. The specification states each rule, and the RTL follows it.
 
 .. list-table::
    :header-rows: 1

@@ -79,6 +79,17 @@ frame's first word can be written. In the second it becomes valid with the frame
 which the tables take from the entry written in the cycle after the open (group 191 of the previous
 frame), or else from the last entry written. The open itself carries no address.
 
+In the first cycle of the open, every other table whose frame is not one or two behind the new
+frame is cleared: its tag register becomes not valid, with cleared damaged and truncated bits.
+Without resynchronizations the other two tables hold at most the two frames before the new one.
+After a resynchronization a table can be left further behind, and its tag can come round again.
+For example, when frame F is damaged and the links recover k1 frames later, and that frame is
+damaged too and the links recover k2 frames later, with k1 + k2 = 16 the new frame takes F's tag
+while F's table is still valid. The gather treats a cleared table as reopened. Note that the
+writer's frame changes two cycles before the tag registers do, so in those two cycles the gather
+can still find a table that the open clears. An event that takes it ends with the overwritten
+flag when the clear arrives, before it has read a word.
+
 An entry (one per group, 0 to 191) is written in the cycle after the group's last word is written:
 
 .. list-table::
@@ -218,6 +229,9 @@ ring past the oldest unread hit, or when the table of frame N is reopened before
 that of frame N + 1 before E is read. The writer at the same place one lap ahead has not yet taken
 that hit, since an address assigned at W1 is written at W2 and announced in advance, so a full ring
 of three 4,096-hit frames is read in full.
+
+A table read still in flight when an event ends returns in the next cycle and is dropped. The
+next event starts only after the tail cycle, so a return can never reach it.
 
 Missed and damaged frames. The event waits while the writer is on frame N - 1 or N. It goes on
 when frame N + 1's table is open, or when the writer is on any other frame, in which case N + 1

@@ -96,9 +96,17 @@ module pointer_tables
 
   // TAG REGISTERS
   // An open invalidates the table at once and validates it in the next cycle with its start.
+  // In the same cycle it clears every other table whose frame is not one or two behind the new
+  // one. Such a table is left from before a resynchronization, and its tag could come round to
+  // a later frame's.
   for (genvar index = 0; index < TABLES; index++) begin : g_tag
     logic         opening;
+    logic [3:0]   behind;               // frames from this table's to the one opened
+    logic         kept;
     table_state_t tag;
+
+    assign behind = table_open_frame - tag.frame;
+    assign kept = (behind == 4'd1) | (behind == 4'd2);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -121,6 +129,11 @@ module pointer_tables
         end
         if (table_truncate_valid && table_truncate_index == 2'(index)) begin
           tag.truncated <= 1'b1;
+        end
+        if (table_open_valid && table_open_index != 2'(index) && !kept) begin
+          tag.valid <= 1'b0;
+          tag.damaged <= 1'b0;
+          tag.truncated <= 1'b0;
         end
       end
     end

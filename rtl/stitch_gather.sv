@@ -535,6 +535,33 @@ module stitch_gather
     end
   end
 
+  // TABLE READ OWNER
+  // A table read returns in the cycle after its grant. An event that ends with a read in flight
+  // drops the return, and the next event starts only after the tail cycle, so every return
+  // still finds the event that presented its read. The check reads the decoded state signals
+  // only, because a further compare on the state register stops synthesis from recoding it.
+  logic event_open;                     // walk, drain or tail of an event
+  logic event_serial;                   // toggles at each event start
+  logic read_granted;                   // a read was granted to an open event in the last cycle
+  logic read_serial;                    // event_serial of that read
+
+  assign event_open = walking | draining | queue_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_serial <= 1'b0;
+      read_granted <= 1'b0;
+      read_serial <= 1'b0;
+    end else begin
+      assert (!table_return_valid || (read_granted && event_open && read_serial == event_serial));
+      if (start) begin
+        event_serial <= ~event_serial;
+      end
+      read_granted <= table_read_valid & table_read_grant & event_open;
+      read_serial <= event_serial;
+    end
+  end
+
   // READ WINDOW
   // Slot 0 holds the word of the oldest hit not yet read, slots 1 and 2 the two words after it,
   // and each of those two may already have been read ahead of slot 0.
