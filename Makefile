@@ -8,6 +8,7 @@ THREADS ?= 8
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 -include model/model.mk
 
 bench:

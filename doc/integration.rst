@@ -82,5 +82,150 @@ drops add.
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF abstract, Liberty at each corner, final netlist, SPEF and the SDC of
-each mode) come from the routed database, which the flow does not build yet.
+Each revision of the block is handed off as its routed database (``final.odb``) and the views
+written from it. ``make views`` writes them into ``views/`` inside the revision's build folder
+and reads each one back in a fresh session, so a missing, empty or unreadable view fails the
+target. The 113 MHz layout is built in ``build/samoa_roi``, and the 117.5 MHz ECO revision in a
+build folder of its own:
+
+.. code-block:: sh
+
+   make views
+   make views BLOCK_BUILD=<ECO build folder> CORE_PERIOD=8.5106
+
+CORE_PERIOD reaches only the SDC. The build folder records the period that its views were
+written for, so a change of period rebuilds the timing models and the SDC. A whole run takes
+about three minutes on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``samoa_roi.gds``
+     - layout, a copy of ``final.gds``
+   * - ``samoa_roi.lef``
+     - abstract of 4950.24 by 1043.28 um with 336 signal pins, VDD and VSS on the TopMetal1
+       straps, and Metal1 to TopMetal1 obstructed over the whole block
+   * - ``samoa_roi_slow.lib``, ``samoa_roi_typ.lib``, ``samoa_roi_fast.lib``
+     - timing model of mode ``func`` at each corner
+   * - ``samoa_roi.v``
+     - final netlist without supply pins, fill cells included
+   * - ``samoa_roi_power.v``
+     - the same netlist with VDD and VSS on every instance
+   * - ``samoa_roi_slow.spef``, ``samoa_roi_typ.spef``, ``samoa_roi_fast.spef``
+     - extracted parasitics of each corner
+   * - ``samoa_roi.sdc``
+     - constraints of mode ``func`` as the block was closed
+
+The corners are those of sign-off. The kit ships a typical view of both SRAMs, so no corner
+is estimated. Parasitics are extracted once with the kit's rules and scaled as in the route
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Wire capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - nominal +12%
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - nominal -12%
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by write_timing_model in a session that holds only its own corner's
+libraries and SPEF. With several corners loaded, the fast model would get the slow corner's
+clock-to-output and hide hold misses at the chip level.
+
+The ports of the models are ideal. The block's SDC drives every input, both clocks included,
+with an ``sg13g2_buf_4`` and loads the outputs with 10 fF or 20 fF. write_timing_model would
+count both into the arcs, and the chip then adds its own drivers and loads, so both commands
+are skipped while the SDC is read for the models. On the routed database of the first
+pipelined sign-off run, the driver added 0.111 ns to every clock arc at the typical corner,
+and the load 0.030 ns to the clock-to-output of ``evt_valid``. Port delays and the 5% derates
+are not in the models either, and the chip applies its own.
+
+The models count from the ``clk`` and ``reg_clk`` pins with the block's clock tree inside. The
+chip's tree must be balanced against these insertion delays, and the chip must be timed with
+propagated clocks, since with an ideal clock OpenSTA takes the insertion delay off the
+clock-to-output arcs. Figures of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion, ns
+     - ``reg_clk`` insertion, ns
+   * - slow
+     - 2.213 to 3.909
+     - 0.446 to 0.479
+   * - typ
+     - 1.388 to 2.540
+     - 0.286 to 0.305
+   * - fast
+     - 0.925 to 1.764
+     - 0.193 to 0.205
+
+The models hold mode ``func``, with ``scan_en`` and ``test_mode`` at 0, so they carry no shift
+paths. They do not depend on the period: written for 8.8496 ns and for 8.5106 ns from one
+database, they are identical.
+
+Constraints
+~~~~~~~~~~~
+
+``samoa_roi.sdc`` is written by write_sdc after the committed SDC is read in mode ``func``
+with both corners of the flow and their SPEF. Its numbers are resolved for the period (clock,
+port budgets and crossing bounds), and it keeps the drivers and loads of the timing budgets
+above. Each port delay names the register clock pin nearest the mean clock arrival as its
+reference pin. These pins lie inside the block, so the SDC serves flat timing with
+``samoa_roi.v`` and the SPEF, not the Liberty models. The shift mode is not written. It comes
+from ``constraints/samoa_roi.sdc`` with ``SDC_MODE=shift``.
+
+Abstract
+~~~~~~~~
+
+The abstract is written by write_abstract_lef with every occupied layer obstructed, so the
+chip crosses the block on TopMetal2 only and joins VDD and VSS from there. The TopMetal1
+straps reach 0.22 um past the south and north edges, and the obstructions 0.63 um, where the
+grid's straps and via stacks cross the edge. The chip must keep that strip clear on Metal1 to
+TopMetal1.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make views`` fails unless all of these hold:
+
+- every view exists and is not empty, and the GDS equals ``final.gds``
+- ``samoa_roi.v`` links against the kit's LEF and typical Liberty, and its ports are exactly the
+  abstract's signal pins
+- ``samoa_roi_power.v`` connects VDD and VSS on every instance
+- each SPEF annotates every net of the netlist that has a load (the unused outputs of the
+  pointer tables have no wire)
+- ``samoa_roi.sdc`` reads against the netlist without a warning and clocks ``core_clk`` at the
+  period it was built for
+- ``samoa_roi.lef`` reads with read_lef, has obstructions, and has VDD and VSS on TopMetal1
+- each model reads into a corner of its own, has every signal pin of the abstract, and times the
+  setup of ``hit0_valid`` and the clock-to-output of ``evt_valid`` in a test top, and both must
+  fall from slow to typ to fast (a missing arc of one corner would be timed with the slow
+  model's)
+
+Each of these checks failed on a damaged copy of the views.
+
+A database that was not built by the flow, such as a copy or an ECO database without its
+earlier stages, would make ``make`` rebuild those stages. Mark it as old:
+
+.. code-block:: sh
+
+   make views BLOCK_BUILD=<folder> -o <folder>/final.odb -o <folder>/final.gds
