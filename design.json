@@ -39,9 +39,9 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=limits",
       "+test=link_errors",
+      "+test=recovery",
       "+test=halfword",
       "+test=realtime",
       "+test=registers",

@@ -109,8 +109,8 @@ Found by the models
        two behind the new one, in the open's first cycle. The gather finds a cleared table not
        valid, as it finds a reopened one, so a trigger for its frame is out of range and an event
        that still needs it ends with the overwritten flag.
-     - model ``ring_messages`` (with the rule); ``link_errors`` reaches the clear, but no bench
-       run has two resynchronizations that add up to 16 frames
+     - model ``ring_messages`` (with the rule); bench run ``recovery`` (recoveries of 1 and then
+       15 frames, and of 14 and then 2)
    * - M2
      - An event ends at once with the overwritten flag while its table read is in flight, and
        the return arrives with no event to take it, or the next event takes it.

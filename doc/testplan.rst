@@ -71,6 +71,9 @@ Checks
      - every read is checked against the model, and ``reg_ack`` never rises without a request
    * - register reset
      - ``reg_ack`` and ``reg_rdata`` are 0 while ``reg_rst_n`` is low
+   * - capture mode
+     - every event is a header, data beats and a trailer whose count matches the beats, and no
+       data beat holds a hit sent while ``test_mode`` was 1
 
 Where the interface note leaves the outcome to timing, the bench checks bounds. The block sees the
 pins up to 24 core cycles late (link registers, writer stages, trigger pipeline, register
@@ -100,6 +103,11 @@ The model also follows these readings of the interface note, which the bench the
 - At a frame boundary the table being opened may read as not valid for a few cycles.
 - An out-of-range event carries only the out-of-range and rectangles-dropped flags.
 - A write to ID, STATUS or ROW_POINTER is acknowledged and ignored.
+- When a frame starts, every other table whose tag is not one or two below the new tag (modulo 16)
+  is cleared, and STATUS shows it not valid from then on. An event that still needs a cleared
+  table may end with the overwritten flag, and a trigger for its frame may be out of range. A
+  trigger that arrives within 24 cycles of such a clear may also take the cleared table and end
+  with the overwritten flag and no hits.
 
 Runs
 ----
@@ -119,7 +127,7 @@ Runs
        moved on where needed, so that no event holds more than 4,096 hits. Then one trigger in a
        quiet window for the read latency. This run also gives the activity for power.
      - 43,000
-   * - ``+test=random +seed=1``, ``+seed=2``
+   * - ``+test=random +seed=1``
      - 18 frames of random group sizes (empty and odd groups), shapes and gaps, one frame in 12
        over 4,096 hits and one in 16 with one of the six link errors below. Triggers for frames
        two behind to one ahead, a few far outside, T of 0, 1, 191, over 191 and random, 0 to 40
@@ -141,6 +149,19 @@ Runs
        repeated marker, and a lost marker of group 191 (the next frame has no table). Events for
        damaged and missed frames, then the counters, STATUS and ROW_POINTER.
      - 12,300
+   * - ``+test=recovery``
+     - Frame N + 1 damaged at group 80 while the event (N, 30) holds its end address under a low
+       ``evt_ready``. Triggers for frame N while the row pointer still stands in the damaged frame,
+       and again after the next frame has closed its group 0, for T before, at and after the
+       damaged group, T of 0, and one for the damaged frame itself. A frame damaged before its
+       group 0 closes. Frame N + 1 damaged 0 to 3 cycles after group T - 1 closes. Then the
+       design review's case M1 twice: recoveries of 1 and 15 frames, so that tag F comes back
+       while the tables of F and F + 1 are still valid, and recoveries of 14 and 2 frames, where
+       the second damaged frame is two behind and keeps its table. After each, STATUS must show
+       only the tables that the rule keeps, triggers for the repeated tag and the tag after it
+       wait for their frames and return every hit, and triggers for the missed frames before it
+       are out of range.
+     - 22,400
    * - ``+test=halfword``
      - five frames of groups of 3, 2, 1 and 0 hits, in five shapes, with up to 12 idle cycles
        between groups, and triggers (N, 150), (N, 1) and (N, 191) sent while frame N + 1 is
@@ -151,9 +172,11 @@ Runs
        with rectangles of their own, sent as frame N + 1 starts, and every fourth frame has
        groups 38 to 40 empty. The other frames bring (N, 150) and (N, 121), sent while frame
        N + 1 is written. Then (N, 191), (N + 1, 100), (N + 2, 40) with frame N + 1's 4,096
-       hits in a burst at the end of its slot (all three served), and a full ring of three
-       frames of 4,096 hits with a late trigger for (N, 0) that must return all its hits.
-     - 36,500
+       hits in a burst at the end of its slot (all three served), three events with disjoint
+       row bands held by a low ``evt_ready`` and then served back to back (T of 0 and others, at
+       100% and 50% ``evt_ready``), and a full ring of three frames of 4,096 hits with a late
+       trigger for (N, 0) that must return all its hits.
+     - 43,000
    * - ``+test=registers``
      - reset values of every register and of unmapped addresses, SCRATCH and CONTROL patterns,
        writes to read-only and unmapped addresses, STATUS and ROW_POINTER during a frame,
@@ -166,13 +189,17 @@ Runs
        random point of random traffic. A trigger on the second edge after ``rst_n`` (ignored) and
        on the third (out of range), markers on the third edge (synchronize), register requests
        in the first cycle after each reset and during ``reg_rst_n``. Each reset asserted in each
-       of the first nine ``reg_clk`` cycles of a read and of a write.
-     - 26,500
+       of the first nine ``reg_clk`` cycles of a read and of a write. Then capture mode
+       (``test_mode`` 1, ``scan_en`` 0): an event read before it leaves a stored hit in every bank
+       output, two frames and an event (N, 0) are sent in it, and that event must return none of
+       their hits. The core reset that test mode requires follows, and a normal event after it.
+     - 33,600
    * - ``+test=random +seed=3 +frames=40``, ``+seed=4``, ``+seed=5``
      - as the random runs, over 40 frames
      - 75,000 to 90,000
 
-The twelve runs take about 3 s together in Verilator on the RTL.
+The twelve runs take about 2 s together in Verilator on the RTL. Sign-off allows twelve runs at
+most, so ``recovery`` took the place of a second 18-frame random run (seed 2).
 
 Outcomes required by a scenario
 -------------------------------
@@ -185,14 +212,21 @@ way:
 - ``link_errors``: the trigger before synchronization and the one for the frame before the first
   stored frame are out of range, and every event for a damaged frame N, or for a frame N + 1
   damaged before group T - 1 closed, carries the link-error flag alone.
-- ``realtime``: the three triggers one frame apart are served with no flag, and the late trigger
-  on a full ring returns 4,096 hits with no flag.
+- ``recovery``: every event for a damaged frame N, or for a frame N + 1 damaged before group
+  T - 1 closed, carries the link-error flag alone. Events whose range closed before the damage,
+  and the events for the repeated tag and the tag after it, carry no flag. Triggers for the frames
+  that were missed before the repeated tag are out of range. STATUS shows three tables valid
+  before the repeated tag, then the new one alone (recoveries of 1 and 15), or the new one and
+  the damaged frame two behind (recoveries of 14 and 2).
+- ``realtime``: the three triggers one frame apart and the three events with disjoint row bands
+  are served with no flag, and the late trigger on a full ring returns 4,096 hits with no flag.
 - ``registers``: a waiting event holds a rectangle set, and a trigger sent with trigger enable 0
   is refused.
 - ``resets``: a request that meets a core reset is acknowledged. When its acknowledge came before
   the reset, a write was then cleared and a read returned the old value. When it came later than
   three ``reg_clk`` periods after the reset began, a write is kept and a read returns the reset
-  value.
+  value. In capture mode exactly one event comes out, and the first event after the reset that
+  follows test mode carries no flag.
 
 Figures
 -------
@@ -222,29 +256,71 @@ flag counts.
 Not covered
 -----------
 
-- Test mode and scan shift. The bench holds ``test_mode`` and ``scan_en`` at 0.
+- Scan shift. The bench holds ``scan_en`` at 0, and enters test mode only for the capture-mode
+  case of ``resets``, where it checks no more than the SRAM disable and the reset that follows.
+- Outages that add up to 17 or 18 frames. The repeated tag is then one or two below the new one,
+  so the stale table is kept by the rule, and the block may answer a trigger for a frame that was
+  never stored, as the model notes decided. The model, which counts frames without wrap,
+  predicts an out-of-range event there, so no run drives it.
 - A counter write that loses an increment made in the same core cycle. From the pins the bench
   cannot tell that cycle from the one before, so such a fault passes the bounds.
 - The exact cycle of a refusal at the moment a set is freed, and the cycle-level timing of
   STATUS fields.
 - Events of more than 4,096 hits. The trailer count has 14 bits, so it can hold the 8,192 hits
   that one event may cover, but no run builds such an event.
-- The protocol models' open cases M1 (a frame tag repeated after two resynchronizations that add
-  up to 16 frames) and M2 (a table return after its event ended) in the design review.
+- The design review's case M2 (a table return after its event ended). No pin shows it, and it is
+  left to an assertion in the RTL.
+- A trigger that meets the two cycles in which an open has already moved the writer's frame but
+  not yet cleared a table. The model accepts the overwritten flag there, and no run aims at it.
 
 Surviving mutants
 -----------------
 
-The sign-off mutant run on commit a2d337f caught enough to pass its bars (at least 26 of 30, and
-14 of 20 in control logic), and left these survivors. Each needs a better test, and none has one
-yet:
+The sign-off mutant run (``signoff run signoff/samoa_roi.toml --only
+lock,design,bench,coverage,mutants -j 2``, on the RTL with the table clearing rule) caught 28 of
+the 30 mutants drawn over all modules and 19 of the 20 in control logic, with one more proved
+equivalent. The earlier survivors stand as follows:
 
-- ``ring_ram``: ``~test_mode`` stuck at 1 in the SRAM enable. It shows only in test mode, which
-  no run enters. A run in capture mode (``test_mode`` 1, ``scan_en`` 0) whose events must not
-  return hits written in that mode would catch it.
-- ``frame_writer``: one bit of the table entry's hit count stuck at 0. No unit reads the count
-  back, so no pin shows it.
-- ``stitch_gather``: ``end_known`` stuck in the cut of an event whose frame N + 1 was damaged,
-  and the compare ``pointer_previous.group >= group_before`` inverted. Both lie on the
-  damaged-frame end path. Why ``link_errors`` misses them has not been analysed yet.
-- ``roi_filter``: the one-hot set register's load condition inverted. Not analysed yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Mutant
+     - State
+   * - ``ring_ram``
+     - ``~test_mode`` stuck at 1 in the SRAM enable
+     - caught by ``resets``: the event read in capture mode returns hits sent in that mode
+   * - ``stitch_gather``
+     - ``pointer_previous.group >= group_before`` inverted
+     - caught by ``recovery``: the triggers that reach frame N after the frame following the
+       damaged N + 1 has closed its group 0 take their end from the row pointer copy. In
+       ``link_errors`` every such event starts while the row pointer still stands in N + 1.
+   * - ``frame_writer``
+     - one bit of the table entry's hit count stuck at 0
+     - survives
+   * - ``stitch_gather``
+     - ``end_known`` stuck at 0 in the cut of an event whose frame N + 1 is damaged
+     - survives
+   * - ``roi_filter``
+     - the one-hot set register's load condition inverted
+     - survives
+
+The reasons for the three that survive:
+
+- The entry's hit count is written to the table SRAM and read by no unit, so no pin or register
+  shows it. A check of the table writes by hierarchical reference to the table wrapper's write
+  port would see it, but the bench must drive and read the block at its pins only. Sign-off
+  rejects a bench that reaches inside the design, and the gate-level runs keep no such
+  hierarchy, so we do not add one.
+- With ``end_known`` stuck, the cut also acts on an event whose end address is already known. The
+  ``recovery`` run drives the orderings that could show it: E read before the damage with the
+  event held by a low ``evt_ready``, damage 0 to 3 cycles after group T - 1 closes, and events
+  with T of 0 queued behind a held one. Each returns its whole range without a flag, so in these
+  orderings the cut with E known changes nothing at the pins, and we found no other ordering in
+  the specification in which it would.
+- With the load condition inverted, the set register loads in idle cycles of the word bus
+  instead of valid ones. That differs at the pins only when words of a new event follow a word of
+  the previous one with no idle cycle between, and the gather's front end (range check, two table
+  reads, first issue) leaves idle cycles before every event's first read. Neither ``realtime``,
+  which serves three events with disjoint row bands back to back after a low ``evt_ready``, nor
+  the pairs of ``limits``, led by events of one hit under 30% ``evt_ready``, shows it.

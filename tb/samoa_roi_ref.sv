@@ -127,6 +127,7 @@ package samoa_roi_ref;
     bit truncated;
     int first_drop;                // first group that dropped a hit, GROUPS if none
     longint open_cycle;
+    longint cleared_cycle;         // table cleared at a later open, NEVER if not
 
     function new(longint number, bit [3:0] tag, int table_index, longint start, longint cycle);
       this.number = number;
@@ -139,6 +140,7 @@ package samoa_roi_ref;
       damage_cycle = NEVER;
       truncated = 0;
       first_drop = GROUPS;
+      cleared_cycle = NEVER;
       foreach (close_cycle[group]) close_cycle[group] = NEVER;
     endfunction
 
@@ -425,6 +427,19 @@ package samoa_roi_ref;
       current = new(number, tag, next_table, address, cycle);
       tables[next_table] = current;
       next_table = (next_table + 1) % TABLES;
+
+      // Every other table whose tag is not one or two below the new tag is cleared, so that no tag
+      // names two tables after resynchronizations that add up to 16 frames.
+      foreach (tables[index]) begin
+        if (tables[index] == null || index == current.table_index) continue;
+        if (((int'(tag) - int'(tables[index].tag)) & 15) inside {1, 2}) continue;
+        tables[index].cleared_cycle = cycle;
+        tables[index] = null;
+        passing[8 + index] = 0;
+        passing[11 + index] = 0;
+        passing[14 + index] = 0;
+      end
+      status_history.record(cycle, passing);
       frames.push_back(current);
       frame_open = 1;
       open_group = 0;
@@ -601,6 +616,18 @@ package samoa_roi_ref;
         return;
       end
 
+      // A cleared table ends the event as a reused one does. In the two cycles before an open
+      // clears a table, a new trigger for its tag can still take it.
+      second = frame_by_number(trigger.frame_number + 1);
+      if (first.cleared_cycle != NEVER) overwrite_allowed = 1;
+      if (second != null) begin
+        if (second.cleared_cycle != NEVER) overwrite_allowed = 1;
+      end
+      foreach (frames[index]) begin
+        if (frames[index].tag == trigger.frame && frames[index].cleared_cycle != NEVER
+            && frames[index].cleared_cycle + LAG >= trigger.header_cycle) overwrite_allowed = 1;
+      end
+
       // A damaged frame N ends the event with no hits, whether or not N + 1 has started.
       if (first.damaged) begin
         link_error = 1;
@@ -612,7 +639,6 @@ package samoa_roi_ref;
         return;
       end
 
-      second = frame_by_number(trigger.frame_number + 1);
       upper_second = 0;
       lower_second = 0;
       if (second == null) begin
@@ -663,6 +689,14 @@ package samoa_roi_ref;
       later = 0;
       foreach (frames[index]) if (frames[index].number > first.number) later++;
       if (later >= TABLES) overwrite_allowed = 1;
+    endfunction
+
+    // An event that starts after its table was cleared finds no table.
+    function bit table_cleared(roi_trigger trigger);
+      roi_frame first;
+      first = frame_by_number(trigger.frame_number);
+      if (first == null) return 0;
+      return first.cleared_cycle != NEVER;
     endfunction
 
     // Whether the frame distance or synchronization may make the event out of range.
@@ -795,7 +829,7 @@ package samoa_roi_ref;
       expected_range(trigger, verdict, expected, minimum, link_error, link_error_either, truncated,
                      overwrite_allowed);
       if (flags[FLAG_OUT_OF_RANGE]) begin
-        if (!may_be_out && verdict != "no table")
+        if (!may_be_out && verdict != "no table" && !table_cleared(trigger))
           error($sformatf("%s: out of range, but the frame was in range and had a table", prefix));
         if (count != 0 || flags[FLAG_TRUNCATED] || flags[FLAG_LINK_ERROR] || flags[FLAG_OVERWRITTEN])
           error($sformatf("%s: out-of-range event with %0d hits and flags %b", prefix, count, flags));

@@ -75,6 +75,7 @@ module samoa_roi_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic [8:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   samoa_roi dut (
     .clk        (clk),
@@ -102,7 +103,7 @@ module samoa_roi_tb;
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (9'd0),
     .scan_out   (scan_out)
@@ -148,6 +149,13 @@ module samoa_roi_tb;
   int group_first[GROUPS];          // first cycle of each group within the built frame
   int group_last[GROUPS];           // cycle of its last marker
   int hit_serial = 0;
+
+  // Event stream in capture mode
+  bit capture = 1'b0;
+  bit capture_hits[bit [31:0]];
+  bit capture_open = 1'b0;
+  int capture_beats = 0;
+  int capture_events = 0;
 
   // REPORTING
   function automatic void fail(string message);
@@ -238,7 +246,8 @@ module samoa_roi_tb;
       end
     end
 
-    watch_stream(takes);
+    if (capture) watch_capture();
+    else watch_stream(takes);
     model.end_cycle(cycle);
   end
 
@@ -279,6 +288,27 @@ module samoa_roi_tb;
         if (!first_data_cycle.exists(number)) first_data_cycle[number] = cycle;
         model.event_data(cycle, evt_data);
       end
+    end
+  endfunction
+
+  // The data are stale bank outputs, so only the beats of the event and its hits are judged.
+  function automatic void watch_capture();
+    if (!(evt_valid && evt_ready)) return;
+    if (!capture_open) begin
+      if (evt_data[63:62] != 2'b10 || evt_last) fail($sformatf("beat %h where a header was due in capture mode", evt_data));
+      capture_open = 1'b1;
+      capture_beats = 0;
+    end else if (evt_last) begin
+      if (evt_data[63:62] != 2'b11) fail($sformatf("beat %h with evt_last is not a trailer", evt_data));
+      else if ((int'(evt_data[45:32]) + 1) / 2 != capture_beats)
+        fail($sformatf("capture mode trailer %h after %0d data beats", evt_data, capture_beats));
+      capture_open = 1'b0;
+      capture_events++;
+      phase($sformatf("capture mode event: %0d hits in %0d beats", evt_data[45:32], capture_beats));
+    end else begin
+      capture_beats++;
+      if (capture_hits.exists(evt_data[31:0]) || capture_hits.exists(evt_data[63:32]))
+        fail($sformatf("beat %h returns a hit sent in capture mode", evt_data));
     end
   endfunction
 
@@ -1146,6 +1176,172 @@ module samoa_roi_tb;
   endtask
 
   // =========================================================================================
+  // RECOVERY AFTER DAMAGE
+  task automatic recovery_frame(bit [3:0] tag);
+    sizes_random(6, 10);
+    build_frame(tag, SHAPE_RANDOM, 2, 0, 80);
+  endtask
+
+  // A frame cut after a closed group and damaged, a few cycles later, by a marker with a wrong tag.
+  task automatic send_cut_frame(bit [3:0] tag, int closed, int gap = 0);
+    link_cycle_t wrong;
+    recovery_frame(tag);
+    while (built.size() > group_last[closed - 1] + 1) void'(built.pop_back());
+    repeat (gap) built.push_back('0);
+    wrong = '0;
+    wrong.valid[1] = 1'b1;
+    wrong.word[1] = marker_word(tag + 4'd5, closed);
+    built.push_back(wrong);
+    void'(send_built());
+    send_idle(40);
+  endtask
+
+  task automatic expect_tables(bit [2:0] valid, string why);
+    bit [31:0] value;
+    read_register(REG_STATUS, value);
+    if (value[10:8] != valid) fail($sformatf("table valid bits %b, expected %b (%s)", value[10:8], valid, why));
+  endtask
+
+  function automatic bit [2:0] table_bit(longint number);
+    roi_frame frame;
+    frame = model.frame_by_number(number);
+    return frame == null ? 3'b000 : 3'(1 << frame.table_index);
+  endfunction
+
+  task automatic test_recovery();
+    bit [35:0] all[$];
+    bit [15:0] flagged[$];
+    bit [15:0] clean[$];
+    bit [15:0] missing[$];
+    link_cycle_t withheld[$];
+    longint start;
+    longint damaged;
+    watchdog_cycles = 60000;
+    all.push_back(rectangle(0, 767, 0, 255));
+
+    synchronize(2);
+    for (int frame = 2; frame < 5; frame++) begin
+      recovery_frame(4'(frame));
+      void'(send_built());
+    end
+
+    // Frame 5 is damaged at group 80 while the event (4, 30) holds its E and waits on evt_ready.
+    recovery_frame(5);
+    drop_marker(80, 3);
+    start = send_built();
+    wait_links(start + group_first[10]);
+    ready_low_until = cycle + 100000;
+    clean.push_back(send_trigger(4, 30, all));
+    wait_links_idle();
+    wait_cycles(50);
+    ready_low_until = 0;
+    wait_quiet(50);
+
+    // Triggers on frame 4 while the row pointer still stands in frame 5, then after frame 6 has
+    // closed its group 0, so that the gather takes the end of frame 5 from its copy. Frame 6
+    // pauses after its group 5 to keep frame 4 in range.
+    flagged.push_back(send_trigger(4, 110, all));
+    clean.push_back(send_trigger(4, 50, all));
+    wait_quiet(50);
+    recovery_frame(6);
+    while (built.size() > group_last[5] + 1) withheld.push_front(built.pop_back());
+    void'(send_built());
+    wait_links_idle();
+    flagged.push_back(send_trigger(4, 120, all));
+    clean.push_back(send_trigger(4, 40, all));
+    flagged.push_back(send_trigger(4, 81, all));
+    wait_quiet(50);
+    void'(send_trigger(4, 0, all));
+    flagged.push_back(send_trigger(5, 10, all));
+    wait_quiet(50);
+    foreach (withheld[index]) link_plan.push_back(withheld[index]);
+    withheld.delete();
+    wait_links_idle();
+
+    // Frame 8 is damaged before its group 0 closes, so an event on frame 7 ends with frame 7.
+    recovery_frame(7);
+    void'(send_built());
+    recovery_frame(8);
+    wrong_tag(8, 0, 2);
+    void'(send_built());
+    recovery_frame(9);
+    start = send_built();
+    wait_links(start + group_first[3]);
+    flagged.push_back(send_trigger(7, 50, all));
+    void'(send_trigger(7, 0, all));
+    wait_links_idle();
+    drain(100);
+
+    // Frame 10 is damaged and the links recover one frame later. Frame 11 is damaged too, and the
+    // links recover 15 frames later, so the new frame takes tag 10 again.
+    recovery_frame(10);
+    drop_marker(40, 0);
+    start = send_built();
+    wait_links(start + group_first[20]);
+    flagged.push_back(send_trigger(9, 100, all));
+    wait_links_idle();
+    send_cut_frame(11, 30);
+    wait_links_idle();
+    flagged.push_back(send_trigger(10, 50, all));
+    wait_quiet(50);
+    damaged = model.current.number;
+    expect_tables(table_bit(damaged - 2) | table_bit(damaged - 1) | table_bit(damaged), "frames 9 to 11");
+    send_sync(9);
+    wait_links_idle();
+    wait_cycles(10);
+    expect_tables(table_bit(model.current.number), "tag 10 repeated");
+    missing.push_back(send_trigger(9, 10, all));
+    missing.push_back(send_trigger(8, 10, all));
+    wait_quiet(50);
+    clean.push_back(send_trigger(10, 60, all));
+    clean.push_back(send_trigger(11, 20, all));
+    for (int frame = 10; frame < 13; frame++) begin
+      recovery_frame(4'(frame));
+      void'(send_built(30));
+    end
+    drain(100);
+
+    // Recoveries of 14 and 2 frames: the second damaged frame is two behind and keeps its table.
+    recovery_frame(13);
+    void'(send_built());
+    send_cut_frame(14, 100);
+    send_sync(11);
+    send_cut_frame(12, 12);
+    send_sync(13);
+    wait_links_idle();
+    wait_cycles(10);
+    expect_tables(table_bit(model.current.number) | table_bit(model.current.number - 2), "tag 14 repeated");
+    flagged.push_back(send_trigger(12, 20, all));
+    missing.push_back(send_trigger(13, 20, all));
+    wait_quiet(50);
+    clean.push_back(send_trigger(14, 20, all));
+    for (int frame = 14; frame < 17; frame++) begin
+      recovery_frame(4'(frame));
+      void'(send_built(30));
+    end
+    drain(100);
+
+    // Frame N + 1 damaged 0 to 3 cycles after group T - 1 closes: no flag, and every hit.
+    for (int gap = 0; gap < 4; gap++) begin
+      bit [3:0] tag;
+      tag = writer_tag();
+      sizes_random(3, 10);
+      void'(send_frame(tag, SHAPE_RANDOM, 2, 0, 80));
+      wait_links_idle();
+      clean.push_back(send_trigger(tag, 20, all));
+      send_cut_frame(tag + 4'd1, 20, gap);
+      send_sync(tag + 4'd1);
+      recovery_frame(tag + 4'd2);
+      void'(send_built());
+      drain(100);
+    end
+
+    foreach (flagged[index]) expect_flags(flagged[index], 5'b00100, "frame N or N + 1 damaged");
+    foreach (clean[index]) expect_flags(clean[index], 5'b00000, "range stored in full");
+    foreach (missing[index]) expect_flags(missing[index], 5'b00001, "frame has no table");
+  endtask
+
+  // =========================================================================================
   // HALF WORDS
   // Groups of 3, 2, 1 and 0 hits from odd and even addresses, while the gather waits on the writer.
   task automatic test_halfword();
@@ -1241,6 +1437,33 @@ module samoa_roi_tb;
       end
       drain(100);
       foreach (sets[index]) expect_flags(sets[index], 5'b0, "three sets, one event a frame");
+    end
+
+    // Three events with disjoint row bands, held by a low evt_ready and then served back to back
+    begin
+      bit [35:0] bands[3][$];
+      bit [3:0] tag;
+      bit [15:0] banded[$];
+      bands[0].push_back(rectangle(0, 255, 0, 255));
+      bands[1].push_back(rectangle(256, 511, 0, 255));
+      bands[2].push_back(rectangle(512, 767, 0, 127));
+      tag = writer_tag();
+      for (int frame = 0; frame < 3; frame++) begin
+        sizes_random(6, 20);
+        void'(send_frame(tag + 4'(frame), SHAPE_RANDOM, 2, 0, 80));
+      end
+      wait_links_idle();
+      for (int pass = 0; pass < 3; pass++) begin
+        ready_low_until = cycle + 100000;
+        for (int index = 0; index < SETS; index++)
+          banded.push_back(send_trigger(tag + 4'd1, pass == 0 ? 0 : 37 * index + pass, bands[(index + pass) % 3]));
+        wait_triggers_idle();
+        wait_cycles(200);
+        ready_low_until = 0;
+        ready_percent = pass == 2 ? 50 : 100;
+        drain(100);
+      end
+      foreach (banded[index]) expect_flags(banded[index], 5'b0, "three sets served back to back");
     end
 
     // A full ring: three frames of 4,096 hits, the third left open, and a late trigger for the first.
@@ -1551,6 +1774,65 @@ module samoa_roi_tb;
     read_register(REG_SCRATCH, value);
   endtask
 
+  // CAPTURE MODE
+  // The SRAMs are disabled in test mode, so an event read in capture mode must return none of the
+  // hits sent in that mode. Each bank output then still holds its last functional read.
+  task automatic capture_mode();
+    bit [35:0] all[$];
+    bit [15:0] number;
+    bit [3:0] tag;
+    longint limit;
+    all.push_back(rectangle(0, 767, 0, 255));
+
+    pulse_core_reset();
+    wait_cycles(4);
+    synchronize(5);
+    for (int frame = 5; frame < 7; frame++) begin
+      sizes_random(4, 10);
+      void'(send_frame(4'(frame), SHAPE_RANDOM, 2, 0, 80));
+    end
+    wait_links_idle();
+    void'(send_trigger(5, 0, all));
+    drain(100);
+
+    @(negedge clk);
+    test_mode = 1'b1;
+    capture = 1'b1;
+    capture_hits.delete();
+    capture_events = 0;
+    tag = writer_tag();
+    for (int frame = 0; frame < 2; frame++) begin
+      sizes_random(4, 10);
+      build_frame(tag + 4'(frame), SHAPE_RANDOM, 2, 0, 80);
+      foreach (built[index])
+        for (int link = 0; link < LINKS; link++)
+          if (built[index].valid[link] && !built[index].word[link][31]) capture_hits[built[index].word[link]] = 1'b1;
+      void'(send_built());
+    end
+    wait_links_idle();
+    number = send_trigger(tag, 0, all);
+    limit = cycle + 4000;
+    while (capture_events == 0 && cycle < limit) @(negedge clk);
+    wait_cycles(20);
+    if (capture_events != 1) fail($sformatf("%0d events in capture mode, expected 1", capture_events));
+
+    // A reset is required after test mode.
+    @(negedge clk);
+    test_mode = 1'b0;
+    capture = 1'b0;
+    pulse_core_reset();
+    wait_cycles(4);
+    synchronize(9);
+    for (int frame = 9; frame < 11; frame++) begin
+      sizes_random(4, 10);
+      void'(send_frame(4'(frame), SHAPE_RANDOM, 2, 0, 80));
+    end
+    wait_links_idle();
+    number = send_trigger(9, 0, all);
+    drain(100);
+    expect_flags(number, 5'b0, "first event after test mode");
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     watchdog_cycles = 120000;
@@ -1575,6 +1857,8 @@ module samoa_roi_tb;
       reset_in_transfer(1'b0, 1'b1, offset);
     end
     for (int address = 0; address <= 4; address++) read_register(8'(address), value);
+    phase("capture mode");
+    capture_mode();
   endtask
 
   // =========================================================================================
@@ -1584,6 +1868,7 @@ module samoa_roi_tb;
       "random": test_random();
       "limits": test_limits();
       "link_errors": test_link_errors();
+      "recovery": test_recovery();
       "halfword": test_halfword();
       "realtime": test_realtime();
       "registers": test_registers();
