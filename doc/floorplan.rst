@@ -3,9 +3,10 @@ Samoa-ROI floorplan
 
 The block is a strip between the link receivers on its south side and the event builder on its
 north side. Twelve ring banks line the strip in two rows, with their pins facing a central
-channel that holds the logic. The three pointer tables sit in the middle of the channel, east of
-the center. The flow that builds it is ``make synth``, ``make floorplan`` and ``make place``,
-and ``make check-floorplan`` holds the placed database to the rules below.
+channel that holds the logic. The three pointer tables stand in a row across the middle of the
+channel, one west and two east of the center gap. The flow runs from ``make synth`` through placement, the clock tree, routing
+and extraction to the GDS (``make gds``), and ``make check-floorplan`` holds the placed database
+to the rules below.
 
 Outline
 -------
@@ -22,9 +23,9 @@ The height follows from the area at 52% starting utilization:
 
 The macro area is 12 x 150,102 um2 for the banks and 3 x 49,488 um2 for the tables, 1.950 mm2 in
 all. The cell area is the netlist as it is placed: after ABC's buffers are removed, the tie cells
-are shared and every flip-flop is swapped for its scan version. The floorplan stage computes both
-from the netlist on every run and stores the cell area in the database, so the outline follows
-the synthesis and the check can recompute the utilization.
+are shared (see Tie cells) and every flip-flop is swapped for its scan version. The floorplan
+stage computes both from the netlist on every run and stores the cell area in the database, so
+the outline follows the synthesis and the check can recompute the utilization.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,11 @@ the synthesis and the check can recompute the utilization.
      - Core (um)
      - Ratio
      - Utilization
+   * - 18, a tie at each SRAM pin
+     - 745,437
+     - 4,950.24 x 1,047.06
+     - 4.73
+     - 52.0%
    * - 18, pipelined RTL
      - 731,118
      - 4,950.24 x 1,043.28
@@ -53,7 +59,14 @@ the synthesis and the check can recompute the utilization.
 At ``ROI_COUNT`` = 18 the first RTL's cells took 0.60 mm2, as planned, and the strip was 5.0:1.
 The pipelining that placement timing asked for brought them to 0.73 mm2, so the core is now
 1,043 um high and the strip 4.7:1, with a channel of 660 um between the bank rows (run record
-place-pipelined). The die is the core, since the block has no ring.
+place-pipelined). The tie cells at the SRAM pins and the later RTL added 14,300 um2 and one row.
+
+The die is the core with a margin of 3.84 um (8 sites) at the west and east ends and 3.78 um
+(one row) at the south and north. When the die was the core, the followpin rails and the strap
+via stacks at the core edge reached 0.2 to 0.6 um past it. The margin keeps every shape of the
+block inside the die without trimming the grid, so the rows at the edge keep their rails and
+vias. It is whole sites and rows because ``initialize_floorplan`` snaps the core's origin to the
+row, and the cell pins then stay on the routing tracks. The signal pins stay on the die edge.
 
 Bank rows
 ---------
@@ -73,27 +86,27 @@ north row is placed R0. Both rows then face the channel.
    * - 0
      - bank 0
      - bank 1
-     - 21.68 to 806.16
+     - 25.52 to 810.00
    * - 1
      - bank 2
      - bank 3
-     - 806.16 to 1,590.64
+     - 810.00 to 1,594.48
    * - 2
      - bank 4
      - bank 5
-     - 1,590.64 to 2,375.12
+     - 1,594.48 to 2,378.96
    * - 3
      - bank 6
      - bank 7
-     - 2,575.12 to 3,359.60
+     - 2,578.96 to 3,363.44
    * - 4
      - bank 8
      - bank 9
-     - 3,359.60 to 4,144.08
+     - 3,363.44 to 4,147.92
    * - 5
      - bank 10
      - bank 11
-     - 4,144.08 to 4,928.56
+     - 4,147.92 to 4,932.40
 
 The macros are found by their instance names (``g_bank[b]`` for the banks and the pointer
 tables' three instances), never from a fixed list.
@@ -101,10 +114,45 @@ tables' three instances), never from a fixed list.
 Pointer tables
 --------------
 
-The three tables stand side by side, R0 with their pins facing south, centered in the height of
-the channel. The first starts 150 um east of the center gap, and they are 60 um apart, so that
-vertical routes can pass between them. The writer and the gather, which share them, sit at the
-center of the channel.
+The three tables stand in one row, R0 with their pins facing south, centered in the height of
+the channel. Each is 150 um clear of the center gap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - x (um)
+   * - 0
+     - 1,812.32 to 2,228.96
+   * - 1
+     - 2,728.96 to 3,145.60
+   * - 2
+     - 3,205.60 to 3,622.24
+
+The writer and the gather, which share the tables, sit at the center of the channel, and the
+table logic sits at the table pins. With one table west of the center, the tables lie on average
+about 620 um from the center, against 930 um with all three east of it.
+
+The tables block Metal1 to Metal4, so a north-south net must pass round them, and an east-west
+net must pass beside them or over them on Metal5. The channel carries far more east-west wiring
+than north-south, because the write lanes and return buses of every bank run along it to the
+center. The arrangement follows from the first routed run and a trial at global route:
+
+- Side by side east of the center gap (x = 2,725 to 4,095 um), the tables made a wall 1.37 mm
+  long, with only two 60 um gaps. Global routing had no overflow, but the first routed run of
+  the pipelined RTL read clock and data nets of 300 to 400 fF on the detours round the wall,
+  with -0.934 ns of setup at the slow corner and core_clk sinks there arriving up to 4.08 ns
+  against a mean of 2.94 ns.
+- In one column east of the center gap, the tables blocked only 417 um of the channel's width
+  but 421 um of its 577 um height, and global routing failed with 13,087 overflows, all in the
+  column's x range.
+
+The row split by the center gap keeps the east-west capacity of the first arrangement and opens
+500 um at the center, where the north-south path from the hit pins to the event pins runs. The
+longest wall is 893 um. At global route, on the later RTL, it had no overflow and 4.5% less wire
+than the first arrangement, and the slow corner's setup before repair read -1.45 ns against
+-3.59 ns. Table 0's read path to the gather is its longest (-0.49 ns after the clock tree,
+repaired at global route).
 
 Keep-outs
 ---------
@@ -118,7 +166,12 @@ that drive only cells of one fence, and already stand near it, join that fence b
 placement. A slice fills its fence to about 21% before repair, which leaves room for the hold
 buffers that the pins beside the center gap need later.
 
-Rows under the macros are cut with a 2 um halo.
+Rows are cut 2.5 um round every macro. The SRAMs' NWell reaches their outline on every side,
+and 0.225 um past it at the pin edge, while a cell's NWell reaches 0.24 um past its left and right
+edges and 0.39 um past its top or bottom. The rule NW.b1 asks for 1.8 um of PWell between the
+two, which needs 2.04 um at a macro's sides and 2.415 um at its ends. The earlier 2 um halo left
+rows on the site grid exactly 2 um from the outer sides of banks 0, 1, 10 and 11 (1.76 um of
+PWell), and DRC reported it at bank 11.
 
 Pins
 ----
@@ -142,14 +195,20 @@ Pins are placed by interface, found by name pattern, on the edge that faces the 
      - Metal2
    * - ``trg_*``
      - west
-     - channel, 12 um clear of each bank row
+     - channel, 12.5 um clear of each bank row
      - Metal3
    * - ``reg_*``, ``test_mode``, ``scan_*``
      - east
-     - channel, 12 um clear of each bank row
+     - channel, 12.5 um clear of each bank row
      - Metal3
 
 A port that matches no pattern stops the floorplan stage.
+
+The grid is built before the pins. Every supply shape on a pin layer within 5 um of an edge (in
+practice the Metal2 pads of the strap via stacks at the first and last rows) is taken off that
+edge's pin slots, widened on each side by the layer's spacing and width. With the die equal to
+the core, four ``hit1_data`` pins had landed on the VSS stacks at the south edge and shorted to
+VSS. Pins are placed once, at the floorplan stage.
 
 Power grid
 ----------
@@ -221,6 +280,21 @@ cells' pin grid. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Me
 in reserve, so that detailed routing finds Metal2 open. The placed design routed globally with
 no overflow at 29% usage.
 
+Tie cells
+---------
+
+A tie cell drives the flip-flops that have no reset and the SRAMs' unused inputs (``A_BIST_*``,
+``A_DLY`` and a few ``A_DIN`` and ``A_BM`` bits of the tables). Ties of ordinary cells are shared,
+eight loads to a cell in name order. Each of the 2,055 tied SRAM inputs gets a tie cell of its
+own, named in the SRAM's hierarchy so that it joins the bank's fence, and placement puts it at
+the pin. This adds about 13,000 um2 of cells.
+
+Shared, the ties drove wires along the pin edge, and synthesis had also hung all 240 tied inputs
+of the three tables on the tie of ``scan_out[0]``, which the tie sharing left alone because it
+drove a port. The SRAM inputs then broke their Liberty slew limit at the typical and fast corners
+(1.1 ns against 0.48 ns at ``A_BIST_DIN[31]`` of table 2). A tie that drives a port now keeps
+only the port, and the scan stitching removes it.
+
 Scan
 ----
 
@@ -239,12 +313,16 @@ non-zero on any miss:
 
 - utilization at the floorplan within 1 point of 52%, and the flow's own setting at 52%
 - every bank in its row, column and orientation, the banks abutted, the center gap 200 um wide
-  within 1 um and centered, and the tables side by side in the channel east of the gap
+  within 1 um and centered, and the tables in one row in the channel, R0, clear of the center
+  gap, one west and two east of it
+- every row 2.04 um from a macro's sides and 2.415 um from its ends (NW.b1)
 - a fence against every bank's pin edge, at least 20 um deep, holding no other unit's cells
 - every signal pin on the edge and span of its interface
+- every instance, pin and supply shape inside the die, and every signal pin clear of the supply
+  shapes on its layer by that layer's spacing
 - no signal pin or wire above Metal5, supply pins on TopMetal1 only, nothing on TopMetal2
 - every flip-flop a scan flip-flop, and nine chains from ``scan_in[k]`` to ``scan_out[k]``, each
   on one clock, not ending on a synchronizer's first stage, that hold every scan flip-flop
 
-``make check-floorplan-bad`` moves bank 3 by 10 um, puts ``hit0_valid`` on the east edge and draws
-a signal wire on TopMetal1, and passes only if the check reports all three.
+``make check-floorplan-bad`` moves bank 3 by 10 um, mirrors table 2, puts ``hit0_valid``
+on the east edge and draws a signal wire on TopMetal1, and passes only if the check reports them.

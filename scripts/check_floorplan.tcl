@@ -11,6 +11,10 @@ set minimum_front_depth 20.0
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
 set chip_layers {TopVia2 TopMetal2}
+set nwell_space 1.8               ;# NW.b1, PWell between NWells
+set cell_nwell_side 0.24          ;# a cell's NWell past its left and right edges
+set cell_nwell_end 0.39           ;# past its top or bottom edge
+set sram_nwell_end 0.225          ;# an SRAM's NWell past its pin edge
 set config flow/samoa_roi/config.mk
 
 set misses 0
@@ -129,17 +133,47 @@ foreach row {0 1} {
   }
 }
 
-# Pointer tables side by side in the channel, east of the center gap, pins facing south.
+# Pointer tables in one row in the channel, R0 with their pins facing south, clear of the
+# center gap on both sides, with the first west of it and the others east.
 set south_top [[[dict get $banks 0] getBBox] yMax]
 set north_bottom [[[dict get $banks 1] getBBox] yMin]
 set table_y {}
+set west 0
 foreach inst $tables {
   set box [$inst getBBox]
   lappend table_y [$box yMin]
-  check {[$inst getOrient] eq "R0" && [$box xMin] >= $center + $target_gap / 2 * $dbu && [$box yMin] > $south_top && [$box yMax] < $north_bottom} \
-    "table [$inst getName] in the channel east of the center gap, R0"
+  set clear [expr {[$box xMin] >= $center + $target_gap / 2 * $dbu || [$box xMax] <= $center - $target_gap / 2 * $dbu}]
+  if {[$box xMax] <= $center} {
+    incr west
+  }
+  check {[$inst getOrient] eq "R0" && $clear && [$box yMin] > $south_top && [$box yMax] < $north_bottom} \
+    "table [$inst getName] in the channel beside the center gap, R0"
 }
-check {[llength [lsort -unique $table_y]] == 1} "tables side by side"
+check {[llength [lsort -unique $table_y]] == 1 && $west == 1} "tables in one row, one west of the center ($west)"
+
+# WELL SPACING AT THE MACROS
+# The SRAMs' NWell reaches their outline, so every row must keep the cells' NWell 1.8 um
+# from it on each side of each macro.
+set side_clearance [expr {round(($nwell_space + $cell_nwell_side) * $dbu)}]
+set end_clearance [expr {round(($nwell_space + $cell_nwell_end + $sram_nwell_end) * $dbu)}]
+set close_rows {}
+foreach inst [concat [dict values $banks] $tables] {
+  set macro [$inst getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > [$macro yMin] - $end_clearance && [$box yMin] < [$macro yMax] + $end_clearance &&
+        [$box xMax] > [$macro xMin] - $side_clearance && [$box xMin] < [$macro xMax] + $side_clearance} {
+      set side [expr {[$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]}]
+      set spacing [expr {$side ? max([$macro xMin] - [$box xMax], [$box xMin] - [$macro xMax]) : max([$macro yMin] - [$box yMax], [$box yMin] - [$macro yMax])}]
+      lappend close_rows [format "%s at %.3f um" [$inst getName] [um $spacing]]
+    }
+  }
+}
+check {![llength $close_rows]} [format "every row %.2f um from a macro's side and %.3f um from its ends (%d closer)" \
+  [um $side_clearance] [um $end_clearance] [llength $close_rows]]
+foreach entry [lrange $close_rows 0 9] {
+  puts "      $entry"
+}
 
 # KEEP-OUTS IN FRONT OF THE BANK PINS
 # A fence must lie against each bank's pin edge, and no cell of another unit may sit in it.
@@ -236,6 +270,89 @@ foreach bterm [$block getBTerms] {
 }
 check {$signal_ports > 0 && ![llength $wrong]} "all $signal_ports signal pins on their interface's edge"
 foreach entry [lrange $wrong 0 19] {
+  puts "      $entry"
+}
+
+# DIE
+# Every instance, pin and supply shape lies inside the die. Supply shapes within reach of an
+# edge are kept for the pin clearance below.
+set reach [expr {5 * $dbu}]
+set outside {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend outside "instance [$inst getName]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend outside "pin [$bterm getName]"
+      }
+    }
+  }
+}
+set edge_shapes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        lassign [$shape getViaXY] x y
+        set boxes [lmap box [$via getBoxes] {list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]}]
+      } else {
+        set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      }
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+          lappend outside "[$net getName] on [$layer getName]"
+        }
+        if {$x0 < [$die xMin] + $reach || $y0 < [$die yMin] + $reach || $x1 > [$die xMax] - $reach || $y1 > [$die yMax] - $reach} {
+          lappend edge_shapes [list $layer $x0 $y0 $x1 $y1 [$net getName]]
+        }
+      }
+    }
+  }
+}
+check {![llength $outside]} "every instance, pin and supply shape inside the die ([llength $outside] outside)"
+foreach entry [lrange [lsort -unique $outside] 0 9] {
+  puts "      $entry"
+}
+
+# Each signal pin keeps its layer's spacing from the supply shapes on that layer.
+set touching {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      foreach shape $edge_shapes {
+        lassign $shape shape_layer x0 y0 x1 y1 net
+        if {$shape_layer ne $layer} {
+          continue
+        }
+        set dx [expr {max($x0 - [$box xMax], [$box xMin] - $x1, 0)}]
+        set dy [expr {max($y0 - [$box yMax], [$box yMin] - $y1, 0)}]
+        if {hypot($dx, $dy) < [$layer getSpacing]} {
+          lappend touching "[$bterm getName] at $net on [$layer getName]"
+        }
+      }
+    }
+  }
+}
+set touching [lsort -unique $touching]
+check {![llength $touching]} "every signal pin clear of the grid on its layer ([llength $touching] too close)"
+foreach entry [lrange $touching 0 9] {
   puts "      $entry"
 }
 

@@ -1,8 +1,10 @@
 # TIE CELLS
 # repair_tie_fanout gives every tied pin a cell of its own, which here means one for each
-# flop without a reset and for each SRAM test pin. The loads are shared out instead, at most
-# fanout to a cell, in name order, so that the bits of one register or one SRAM share a tie.
-# A tie that drives a port is left alone.
+# flop without a reset. The loads of ordinary cells are shared out instead, at most fanout to
+# a cell, in name order, so that the bits of one register share a tie. A macro pin keeps a
+# tie of its own, which placement puts at the pin. Shared along an SRAM's pin edge, one tie
+# drove pins far apart and broke the SRAM's input slew limit at the typical and fast corners.
+# A tie that drives a port keeps the port alone, and its other loads are shared out too.
 proc share_ties {master_name port_name fanout} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -12,7 +14,7 @@ proc share_ties {master_name port_name fanout} {
       continue
     }
     set net [[$inst findITerm $port_name] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    if {$net eq "NULL"} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -21,14 +23,28 @@ proc share_ties {master_name port_name fanout} {
         $iterm disconnect
       }
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    if {![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+
+  set groups {}
+  set shared {}
+  foreach load [lsort -dictionary -index 0 $loads] {
+    if {[[[[lindex $load 1] getInst] getMaster] isBlock]} {
+      lappend groups [list $load]
+    } else {
+      lappend shared $load
+    }
+  }
+  set macro_pins [llength $groups]
+  for {set first 0} {$first < [llength $shared]} {incr first $fanout} {
+    lappend groups [lrange $shared $first [expr {$first + $fanout - 1}]]
   }
 
   set count 0
-  set loads [lsort -dictionary -index 0 $loads]
-  for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-    set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+  foreach group $groups {
     # The tie takes the hierarchy of its first load, which puts it in that load's fence.
     set prefix ""
     regexp {^(.*/)} [[[lindex $group 0 1] getInst] getName] -> prefix
@@ -41,7 +57,7 @@ proc share_ties {master_name port_name fanout} {
     }
     incr count
   }
-  puts "ties: [llength $loads] pins on $count $master_name cells"
+  puts "ties: [llength $loads] pins on $count $master_name cells, $macro_pins of them macro pins with a cell each"
 }
 
 # FENCE MEMBERSHIP

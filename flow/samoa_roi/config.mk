@@ -22,7 +22,10 @@ BANK_END_CLEARANCE := 21.6
 TABLE_GAP := 60.0
 TABLE_OFFSET := 150.0
 BANK_FRONT_DEPTH := 40.0
-BANK_HALO := 2.0
+# The SRAMs' NWell reaches their outline, and a cell's NWell reaches 0.24 um past its sides
+# and 0.39 um past its top or bottom, so 2.5 um of halo keeps the 1.8 um of PWell (NW.b1).
+BANK_HALO := 2.5
+export DIE_MARGIN := 3.5
 
 # PLACEMENT
 PLACE_DENSITY := 0.60

@@ -67,8 +67,15 @@ puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um, r
   $macro_area $cell_area $core_width $core_height [expr {$core_width / $core_height}] \
   [expr {100 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height] -site CoreSite
+# The die is a few um larger than the core on each side, so that the followpin ends and the
+# strap via stacks at the core edge stay inside it. The margin is whole sites and whole rows,
+# since initialize_floorplan snaps the core's origin to the row height.
+set margin_x [expr {ceil($::env(DIE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(DIE_MARGIN) / $row_height) * $row_height}]
+set core_x $margin_x
+set core_y $margin_y
+initialize_floorplan -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] -site CoreSite
 odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
 
 # TRACKS
@@ -88,29 +95,33 @@ proc snap {value} {
   return [expr {round($value * 200.0) / 200.0}]
 }
 set end_clearance [expr {($core_width - 6 * $bank_width - $::env(BANK_GAP)) / 2}]
-set center [expr {$core_width / 2}]
+set center [expr {$core_x + $core_width / 2}]
 foreach entry [lsort -integer -index 0 $banks] {
   lassign $entry bank inst
   set column [expr {$bank / 2}]
-  set x [expr {$end_clearance + $column * $bank_width + ($column >= 3 ? $::env(BANK_GAP) : 0)}]
+  set x [expr {$core_x + $end_clearance + $column * $bank_width + ($column >= 3 ? $::env(BANK_GAP) : 0)}]
   if {$bank % 2 == 0} {
-    set y 0.0
+    set y $core_y
     set orientation MX
   } else {
-    set y [expr {$core_height - $bank_height}]
+    set y [expr {$core_y + $core_height - $bank_height}]
     set orientation R0
   }
   place_macro -macro_name [$inst getName] -location [list [snap $x] [snap $y]] -orientation $orientation -exact
 }
 
 # POINTER TABLES
-# Side by side in the middle of the channel, east of the center gap, pins facing south.
-set table_x [expr {$center + $::env(BANK_GAP) / 2 + $::env(TABLE_OFFSET)}]
-set table_y [expr {($core_height - $table_height) / 2}]
-foreach entry [lsort -dictionary -index 0 $tables] {
+# One row across the middle of the channel, pins facing south, with table 0 west of the center
+# gap and tables 1 and 2 east of it. The 500 um opening at the center keeps the north-south
+# path from the hit pins to the event pins clear. A column of the three blocked the east-west
+# routes of the channel and failed global routing.
+set table_y [expr {$core_y + ($core_height - $table_height) / 2}]
+set west_x [expr {$center - $::env(BANK_GAP) / 2 - $::env(TABLE_OFFSET) - $table_width}]
+set east_x [expr {$center + $::env(BANK_GAP) / 2 + $::env(TABLE_OFFSET)}]
+set positions [list $west_x $east_x [expr {$east_x + $table_width + $::env(TABLE_GAP)}]]
+foreach entry [lsort -dictionary -index 0 $tables] table_x $positions {
   lassign $entry name inst
   place_macro -macro_name $name -location [list [snap $table_x] [snap $table_y]] -orientation R0 -exact
-  set table_x [expr {$table_x + $table_width + $::env(TABLE_GAP)}]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -152,12 +163,13 @@ dict for {bank group} $fences {
   puts "floorplan: bank $bank front holds [llength [$group getInsts]] cells"
 }
 
-# PINS
-source flow/$::env(BLOCK)/pins.tcl
-
 # POWER GRID
+# The grid comes before the pins, which are kept clear of its shapes.
 source flow/$::env(BLOCK)/pdn.tcl
 check_supplies
 check_grid -floorplanning
+
+# PINS
+source flow/$::env(BLOCK)/pins.tcl
 
 save_stage floorplan

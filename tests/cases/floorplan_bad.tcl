@@ -12,6 +12,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# POINTER TABLE 2 MIRRORED
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {g_table\\?\[2\\?\]} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient MX
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # HIT0_VALID ON THE EAST EDGE
 set core [$block getCoreArea]
 place_pin -pin_name hit0_valid -layer Metal3 -pin_size {0.5 0.5} -force_to_die_boundary \
