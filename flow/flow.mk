@@ -105,7 +105,7 @@ $(BLOCK_BUILD)/route_slow.spef $(BLOCK_BUILD)/route_fast.spef &: $(BLOCK_BUILD)/
 	$(OPENROAD) -log $(BLOCK_BUILD)/extract.log flow/lib/extract.tcl
 
 $(BLOCK_BUILD)/postroute.odb: $(BLOCK_BUILD)/route.odb $(BLOCK_BUILD)/route_slow.spef $(BLOCK_BUILD)/route_fast.spef \
-    $(SDC_FILE) $(BACK_END_LIB) flow/lib/postroute.tcl
+    $(SDC_FILE) $(BACK_END_LIB) flow/lib/extract.tcl flow/lib/postroute.tcl
 	$(OPENROAD) -log $(BLOCK_BUILD)/postroute.log flow/lib/postroute.tcl
 
 # FILL, FINAL DATABASE AND DEF

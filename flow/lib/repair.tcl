@@ -97,21 +97,50 @@ proc join_diodes {master reach} {
 }
 
 # ANTENNAS AFTER DETAILED ROUTING
-# Each round of diodes reroutes the nets that it touched. A diode that joins a bank fence
-# moves, so its net is routed again from the start.
+# A diode added to a routed net is joined to the old wire wherever the router finds it
+# nearest, often on the long Metal3 or Metal5 run of a lane, which leaves the gate as it
+# was. Every net that gets a diode is therefore routed again from the start on its repaired
+# global route. The new route can break the rule at another gate of the lane, so the rounds
+# go on while any net breaks it, up to the given number.
 proc repair_routed_antennas {rounds route_args} {
-  set reach [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp
+  set block [ord::get_db_block]
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set count [check_antennas]
+  for {set round 1} {$round <= $rounds && $count} {incr round} {
+    set diodes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        dict set diodes $inst 1
+      }
+    }
+    repair_antennas sg13g2_antennanp -ratio_margin 30
     global_route -start_incremental
-    set moved [join_diodes sg13g2_antennanp $reach]
+    set nets [join_diodes sg13g2_antennanp $reach]
     detailed_placement
-    foreach net $moved {
-      if {[$net getWire] ne "NULL"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && ![dict exists $diodes $inst]} {
+        lappend nets [[$inst findITerm A] getNet]
+      }
+    }
+    set nets [lsort -unique $nets]
+    foreach net $nets {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    puts "antennas: [llength $nets] nets to route again in round $round"
     global_route -end_incremental
     detailed_route {*}$route_args
+    set count [check_antennas]
+  }
+  return $count
+}
+
+# WIRE PARASITICS
+# Steiner estimates get the same 12% spread between the corners as the corner SPEF files.
+# The platform's mean signal capacitance matches the kit's extraction of the routed block.
+proc spread_wire_rc {} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance [expr {$scale * 1.73072e-04}]
   }
 }

@@ -11,7 +11,7 @@ set route_args [list -verbose 1 -output_drc $::env(BLOCK_BUILD)/route_drc.rpt]
 detailed_route {*}$route_args
 
 # ANTENNAS
-repair_routed_antennas 3 $route_args
+repair_routed_antennas 6 $route_args
 check_antennas -report_file $::env(BLOCK_BUILD)/route_antennas.rpt
 
 check_placement -verbose
