@@ -60,8 +60,10 @@ sta::worst_slack_cmd max
 # gates are left out, since they are branch points and not sinks.
 puts "clock report: $corner corner, $parasitics parasitics, mode func"
 puts [format "%-8s %-6s %6s %8s %8s %8s %8s" clock sinks count min_ns mean_ns max_ns skew_ns]
+set ends {}
 foreach clock {core_clk reg_clk} {
   set latencies {flops {} macros {}}
+  set by_pin {}
   set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter is_clock]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -90,6 +92,7 @@ foreach clock {core_clk reg_clk} {
     }
     set latency [expr {([sta::time_sta_ui [$late arrival]] + [sta::time_sta_ui [$early arrival]]) / 2}]
     dict lappend latencies $kind $latency
+    dict set by_pin [get_full_name $pin] $latency
   }
   dict set latencies all [concat [dict get $latencies flops] [dict get $latencies macros]]
   if {![llength [dict get $latencies flops]]} {
@@ -104,6 +107,17 @@ foreach clock {core_clk reg_clk} {
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "%-8s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $clock $kind [llength $values] $low $mean $high [expr {$high - $low}]]
+  }
+  lappend ends $clock [lsort -real -stride 2 -index 1 $by_pin]
+}
+
+# EARLIEST AND LATEST SINKS
+# The three sinks at each end of a clock's spread name the branches that set its skew.
+foreach {clock sorted} $ends {
+  foreach {side first last} {earliest 0 5 latest end-5 end} {
+    foreach {name latency} [lrange $sorted $first $last] {
+      puts [format "%-8s %-8s %8.3f %s" $clock $side $latency $name]
+    }
   }
 }
 
