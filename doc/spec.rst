@@ -373,3 +373,10 @@ Limits and errors
 - The event ends at once with the overwritten flag when the writer takes a place that the event
   has not read yet (same place, other lap) or reopens the table of its frame N before the event
   read S. This is the outcome of a long low ``evt_ready``.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit b723405, which added the table clearing of M1 and the table read
+assertion of M2 (design review). A later change under ``rtl/`` needs a reason from a report, a
+review or a failing test, and is recorded in runs/ with the run that called for it.
