@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 -include model/model.mk
+include eco/eco.mk
 
 bench:
 	signoff run signoff/samoa_roi.toml --only lock,design,bench --out build/signoff/bench

@@ -132,22 +132,34 @@ clock-report: $(BLOCK_BUILD)/final.odb
 
 # SIGN-OFF
 # Every stage is built again from the checkout, then the sign-off command and the project's
-# own checks run. A check that fails stands as open when signoff/pending names it.
+# own checks run on the 113 MHz layout, and again on the 117.5 MHz ECO revision that the rounds
+# build from it. A check that fails stands as open when signoff/pending names it.
 SIGNOFF_CHECKS := xcheck scan-shift check-floorplan clock-report
+ECO_CHECKS := scan-shift-eco clock-report-eco
+
+define run_checks
+for check in $(1); do \
+  if $(MAKE) --no-print-directory $$check > $(BLOCK_BUILD)/signoff_$$check.log 2>&1; then \
+    echo "PASS  $$check"; \
+  elif grep -q "^$$check[[:space:]]" signoff/pending; then \
+    echo "OPEN  $$check, see $(BLOCK_BUILD)/signoff_$$check.log"; \
+  else \
+    echo "FAIL  $$check, see $(BLOCK_BUILD)/signoff_$$check.log"; \
+    status=1; \
+  fi; \
+done
+endef
 
 signoff:
-	rm -rf $(BLOCK_BUILD)
+	rm -rf $(BLOCK_BUILD) $(ECO_BUILD)
 	$(MAKE) --no-print-directory gds
 	status=0; \
 	signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(BLOCK_BUILD)/signoff_$$check.log 2>&1; then \
-	    echo "PASS  $$check"; \
-	  elif grep -q "^$$check[[:space:]]" signoff/pending; then \
-	    echo "OPEN  $$check, see $(BLOCK_BUILD)/signoff_$$check.log"; \
-	  else \
-	    echo "FAIL  $$check, see $(BLOCK_BUILD)/signoff_$$check.log"; \
-	    status=1; \
-	  fi; \
-	done; \
+	$(call run_checks,$(SIGNOFF_CHECKS)); \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(call run_checks,$(ECO_CHECKS)); \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views BLOCK_BUILD=$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) \
+	  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.gds || status=1; \
 	exit $$status

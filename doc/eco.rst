@@ -1,0 +1,205 @@
+Samoa-ROI 117.5 MHz revision
+============================
+
+The 117.5 MHz revision is the routed 113 MHz layout taken to 8.5106 ns by timing ECO.
+Function, RTL, macros, pins and the power grid stay as they are. The 113 MHz flow is left
+untouched, so ``make`` still rebuilds its database, and the ECO runs as a sequence of rounds
+on that database, each a script of its own in ``eco/`` with its own stage database. After
+three rounds one endpoint still misses setup by 19 ps, so the revision is not yet closed.
+
+What may change
+---------------
+
+- Cells may be resized, buffers added and cells moved. Every round is proved equivalent to
+  the synthesised netlist.
+- Clock buffers may be resized, but the clock tree is not built again. The rounds so far
+  leave it exactly as it is.
+- At most 4% of the 113 MHz database's instances may be touched, counted as
+  ``(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells``.
+- The SDC is the committed one with ``CORE_PERIOD`` = 8.5106. The setup uncertainty of
+  ``core_clk`` stays at the locked 0.2655 ns, and ``reg_clk`` and the shift mode are as in the
+  113 MHz design.
+
+The sign-off configuration is ``signoff/samoa_roi_eco.toml``. It includes the locked limits,
+keeps the modes, crossings, scan entry and macros of ``signoff/samoa_roi.toml``, and sets
+``CORE_PERIOD`` in both modes. Its ``[frozen]`` table starts from the 113 MHz
+``final.odb`` and keeps the logic, the pins and their order, the outline and the clock tree,
+with no exception. Its goals are the period (at most 8.5106 ns) and the touched fraction
+above (at most 0.04).
+
+Running the rounds
+------------------
+
+The targets are in ``eco/eco.mk``, which the Makefile includes. The ECO reads the 113 MHz
+database from ``ECO_START`` (``build/samoa_roi/final.odb``) and writes to ``ECO_BUILD``
+(``build/samoa_roi_eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-start``
+     - the start's cell list and its slow and fast SPEF, with its timing at 8.5106 ns
+   * - ``make eco-round1`` to ``make eco-round3``
+     - that round's database, DEF, netlist, SPEF, GDS and reports
+   * - ``make eco``
+     - ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``, copied from the last round
+   * - ``make eco-signoff``
+     - ``signoff run signoff/samoa_roi_eco.toml`` on the final views
+
+Each round does the following:
+
+1. reads the database and the SPEF of the round before (for round 1, the 113 MHz database and
+   the start's SPEF), with the ECO period,
+2. removes the fill and starts incremental global routing,
+3. repairs, as its script says,
+4. places the new and resized cells with every other cell locked, and stops if the touched
+   instances since the start exceed 4%,
+5. removes the wires of every net whose pins changed or moved, routes those nets globally and
+   in detail, and runs one round of antenna diodes,
+6. fills, connects the supplies and checks the grid and macros,
+7. writes ``roundN.odb``, ``roundN.def`` and ``roundN.v``, then extracts, and reports the
+   slack at both corners (``roundN_corners.rpt``) and the changes (``roundN_changes.rpt``).
+
+The extraction is the flow's: the kit's nominal rules, with the capacitance scaled by 1.12 for
+the slow corner and 0.88 for the fast one. The GDS is streamed from the DEF by the flow's own
+``flow/lib/stream.py``.
+
+Only one round of antenna diodes is run, because every round costs a full pass of the router
+and the 113 MHz database already carries the antenna nets that its own three rounds left open.
+The diodes are counted as added cells by the round's own report, which sign-off does not do.
+
+Rounds
+------
+
+**Round 1** repairs with the tools alone: ``repair_design`` at 20% slew and capacitance
+margin, setup repair by sizing, and hold repair with 0.03 ns of margin. At 8.5106 ns the start
+misses setup by 1.273 ns at the slow corner, on ``row_pointer`` to
+``u_stitch_gather.credit_count``. The path crosses two nets that are routed round the pointer
+tables, ``_54285_`` (397 fF on an ``a21oi_2``, 1.85 ns) and ``_54508_`` (358 fF on a
+``nand2_2``, 1.27 ns). Sizing gains little there, and the resizer does not rebuffer a net that
+carries extracted parasitics (RSZ-0075), so round 1 only took the slack to -1.041 ns.
+
+**Round 2** sizes again and then buffers the detoured nets. Every gate or flip-flop on a
+failing setup path that drives more than 150 fF gets an ``sg13g2_buf_8`` beside it, which takes
+over the net's loads and wire. The timer keeps the extracted load on the driver's pin until
+the round is extracted again, so the gain is judged on the round's own extraction and at
+sign-off, and not in the repair's log. Six nets were buffered, among them ``_54285_``,
+``_54508_`` and the ``row_pointer[15]`` flip-flop's output (337 fF), and the slack rose to
+-0.265 ns on two endpoints.
+
+**Round 3** is round 2 with the threshold at 100 fF. The path left after round 2 runs from
+``u_stitch_gather.end_known`` to ``issue_tag[2]`` through a ``buf_2`` on 427 fF, an ``inv_2`` on
+348 fF and an ``xnor2_1`` on 138 fF. Sizing alone cleared it in the repair's view (two cells
+upsized, +0.007 ns), so no wire buffer was added. Extracted, round 3 reads -0.019 ns on
+one endpoint, a bank 4 read (``A_DOUT[8]`` through ``wire4200``, a ``buf_4``, to
+``return_word[8]``). The SRAM's clock arrives 0.79 ns after the capturing flip-flop's, so
+its 6.87 ns access time leaves no margin. Sizing ``wire4200`` up, or resizing the clock buffer
+of bank 4's branch, is the next round's work. An earlier bank clock takes time from the
+paths into the SRAM's inputs, so their setup and hold would have to be read again at both
+corners.
+
+Figures
+-------
+
+Slack in ns at 8.5106 ns from the round's own extraction in the flow's mode, and the
+touched instances since the start as the round counts them (antenna diodes included, against
+the 46,073 instances of the start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup, slow
+     - TNS, slow
+     - Hold, slow
+     - Hold, fast
+     - Touched
+   * - start, 113 MHz ``final.odb`` of commit 7773bc7
+     - -1.273
+     - -43.2
+     - +0.100
+     - -0.028
+     - 0
+   * - ``round1.odb``
+     - -1.041
+     - -9.0
+     - +0.099
+     - +0.026
+     - 224 (0.49%)
+   * - ``round2.odb``
+     - -0.265
+     - -0.3
+     - +0.109
+     - +0.031
+     - 269 (0.58%)
+   * - ``round3.odb``
+     - -0.019
+     - -0.0
+     - +0.109
+     - +0.031
+     - 275 (0.60%)
+
+Sign-off on each round, ``signoff run signoff/samoa_roi_eco.toml --only
+frozen,equiv,slack,electrical,goals`` (placement too from round 2 on, for ``placed_cells``)
+with the round's database as the final one. Setup is the worst of both modes at the slow
+corner and hold the worst at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup (ns)
+     - Hold (ns)
+     - Added
+     - Resized
+     - Moved
+     - Touched
+   * - ``round1.odb``
+     - -1.041 (21 endpoints)
+     - +0.026
+     - 39
+     - 57
+     - 26
+     - 0.26%
+   * - ``round2.odb``
+     - -0.265 (2 endpoints)
+     - +0.031
+     - 48
+     - 59
+     - 36
+     - 0.31%
+   * - ``round3.odb``
+     - -0.019 (1 endpoint)
+     - +0.031
+     - 48
+     - 61
+     - 37
+     - 0.32%
+
+Sign-off does not count the antenna diodes. For round 1 its fraction is over the start's
+46,073 instances, since that run left out the placement check, and from round 2 on it is over
+``placed_cells`` of the round. Equivalence and the frozen logic, pins, outline and clock tree
+passed in every round. The rounds' own extraction agrees with sign-off's setup slack to
+within 1 ps.
+
+Open items
+----------
+
+- ``electrical`` fails as it does on the 113 MHz database: slew and capacitance on nets
+  detoured round the pointer tables (184 pins over at the slow corner after rounds 2 and
+  3, against 202 at the start), the tied test pins of the pointer tables, and 147 ports
+  without a buffer. The rounds repair setup and hold only, apart from round 1's
+  ``repair_design``.
+- The goals check also lists the locked bench goals, which a run without ``bench`` cannot
+  judge.
+- ``drc``, ``lvs``, ``routing``, ``antenna``, ``clocks`` and the rest of a whole sign-off have
+  not been run on the ECO views.
+- The four ``hit1_data`` shorts to VSS and the NW.b1 markers beside bank 11 of the 113 MHz
+  database are carried over as they are. The antenna nets are not. ``check_antennas`` found
+  21 nets on round 1's first route and none after round 3's diodes, but sign-off's antenna
+  check has not been run on the ECO views.
+- Round 1's figures come from a run of its script before its setup repair was restricted to
+  sizing. That run inserted, removed and cloned no cell in setup repair, so the restriction
+  changes nothing on this database.

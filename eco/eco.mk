@@ -1,0 +1,68 @@
+# ECO REVISION AT 117.5 MHZ
+# Timing ECO rounds on the routed 113 MHz database. ECO_START is that database, and its own
+# build stays as the flow left it.
+ECO_BUILD ?= build/$(BLOCK)_eco
+ECO_START ?= $(BLOCK_BUILD)/final.odb
+ECO_PERIOD := 8.5106
+ECO_ROUNDS := round1 round2 round3
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+ECO_LIB := $(BACK_END_LIB) eco/lib.tcl
+ECO_RUN := BLOCK_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) CORE_PERIOD=$(ECO_PERIOD) $(OPENROAD)
+
+.PHONY: eco eco-start $(addprefix eco-,$(ECO_ROUNDS)) eco-signoff
+
+eco: $(addprefix $(ECO_BUILD)/final.,odb def v gds)
+eco-start: $(ECO_BUILD)/start_slow.spef
+$(addprefix eco-,$(ECO_ROUNDS)): eco-%: $(ECO_BUILD)/%.gds
+
+# START: CELLS AND PARASITICS OF THE 113 MHZ DATABASE
+$(ECO_BUILD)/start_cells.txt $(ECO_BUILD)/start_slow.spef $(ECO_BUILD)/start_fast.spef &: $(ECO_START) \
+    $(SDC_FILE) $(ECO_LIB) eco/start.tcl
+	mkdir -p $(ECO_BUILD)
+	$(ECO_RUN) -log $(ECO_BUILD)/start.log eco/start.tcl
+
+# ROUNDS
+# Each round starts from the database and parasitics of the one before.
+ECO_INPUTS_round1 := $(ECO_START) $(ECO_BUILD)/start_cells.txt $(ECO_BUILD)/start_slow.spef $(ECO_BUILD)/start_fast.spef
+ECO_INPUTS_round2 := $(ECO_BUILD)/round1.odb $(ECO_BUILD)/start_cells.txt $(ECO_BUILD)/round1_slow.spef $(ECO_BUILD)/round1_fast.spef
+ECO_INPUTS_round3 := $(ECO_BUILD)/round2.odb $(ECO_BUILD)/start_cells.txt $(ECO_BUILD)/round2_slow.spef $(ECO_BUILD)/round2_fast.spef
+
+define eco_round
+$(ECO_BUILD)/$(1).odb $(ECO_BUILD)/$(1).def $(ECO_BUILD)/$(1).v $(ECO_BUILD)/$(1)_slow.spef $(ECO_BUILD)/$(1)_fast.spef &: \
+    $(ECO_INPUTS_$(1)) $(SDC_FILE) $(ECO_LIB) eco/$(1).tcl
+	$(ECO_RUN) -log $(ECO_BUILD)/$(1).log eco/$(1).tcl
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+# GDS
+.SECONDARY: $(foreach round,$(ECO_ROUNDS),$(ECO_BUILD)/$(round).gds)
+
+$(ECO_BUILD)/%.gds: $(ECO_BUILD)/%.def flow/lib/stream.py
+	$(FLOW_RUN) klayout -zz -r flow/lib/stream.py -rd design=$(DESIGN_TOP) \
+	  -rd def_file=$< -rd gds_out=$@.partial \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -rd gds_files="$(SC_GDS) $(MACRO_GDS)" \
+	  2>&1 | tee $(ECO_BUILD)/$*_stream.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.partial $@
+
+# FINAL VIEWS
+# The last round's database, DEF, netlist and GDS.
+define eco_final
+$(ECO_BUILD)/final.$(1): $(ECO_BUILD)/$(ECO_LAST).$(1)
+	cp $$< $$@
+endef
+$(foreach view,odb def v gds,$(eval $(call eco_final,$(view))))
+
+# SIGN-OFF
+eco-signoff: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
+	signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_CORES) -D block_build=$(BLOCK_BUILD) -D eco_start=$(ECO_START) \
+	  -D eco_build=$(ECO_BUILD) --out build/signoff/$(BLOCK)_eco
+
+# OWN CHECKS OF THE REVISION
+.PHONY: scan-shift-eco clock-report-eco
+
+scan-shift-eco: $(ECO_BUILD)/final.v
+	SCAN_SHIFT_DIR=build/scan_shift_eco bash scripts/scan_shift.sh $<
+
+clock-report-eco: $(ECO_BUILD)/final.odb
+	$(FLOW_RUN) scripts/clock_report.tcl $< 2>&1 | tee $(ECO_BUILD)/clock_report.log; test $${PIPESTATUS[0]} -eq 0

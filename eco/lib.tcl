@@ -1,0 +1,253 @@
+# PARASITICS BY CORNER
+# As in the flow's extraction stage, the kit's nominal rules with 12% more capacitance at
+# the slow corner and 12% less at the fast one.
+proc extract_corners {name} {
+  set spef $::env(BLOCK_BUILD)/$name.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef > $::env(BLOCK_BUILD)/${name}_$corner.spef
+  }
+  file delete $spef
+}
+
+proc read_corners {name} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BLOCK_BUILD)/${name}_$corner.spef
+  }
+}
+
+# ROUND START
+# The database of the round before, its parasitics, and the ECO period from CORE_PERIOD.
+proc load_round {odb parasitics} {
+  read_db $odb
+  read_timing_views
+  set_design_rules
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE) flow
+  read_corners $parasitics
+}
+
+# CELL RECORD
+# Every instance but fill, with its master, origin and orientation.
+proc cell_record {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
+    dict set cells [$inst getName] [list [$master getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc write_cells {cells file} {
+  set handle [open $file w]
+  dict for {name cell} $cells {
+    puts $handle [list $name {*}$cell]
+  }
+  close $handle
+}
+
+proc read_cells {file} {
+  set cells {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    dict set cells [lindex $line 0] [lrange $line 1 end]
+  }
+  close $handle
+  return $cells
+}
+
+# A resized cell that also moved counts in both columns.
+proc count_changes {before after} {
+  set counts [dict create added 0 removed 0 resized 0 moved 0]
+  dict for {name cell} $after {
+    if {![dict exists $before $name]} {
+      dict incr counts added
+      continue
+    }
+    set old [dict get $before $name]
+    if {[lindex $old 0] ne [lindex $cell 0]} {
+      dict incr counts resized
+    }
+    if {[lrange $old 1 end] ne [lrange $cell 1 end]} {
+      dict incr counts moved
+    }
+  }
+  dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+      dict incr counts removed
+    }
+  }
+  dict set counts touched [expr {[dict get $counts added] + [dict get $counts removed] + [dict get $counts resized] + [dict get $counts moved]}]
+  return $counts
+}
+
+# CHANGE REPORT
+# Counts against the round's own start and against the 113 MHz database. The limit is 4% of
+# the 113 MHz database's instances.
+proc report_changes {name round_start eco_start} {
+  set cells [cell_record]
+  set limit [expr {int(0.04 * [dict size $eco_start])}]
+  set report $::env(BLOCK_BUILD)/${name}_changes.rpt
+  set handle [open $report w]
+  foreach {scope before} [list round $round_start eco $eco_start] {
+    set counts [count_changes $before $cells]
+    dict for {key value} $counts {
+      puts $handle [format "%s_cells_%s %d" $scope $key $value]
+    }
+  }
+  set touched [dict get $counts touched]
+  puts $handle [format "placed_cells %d" [dict size $eco_start]]
+  puts $handle [format "touched_fraction %.4f" [expr {double($touched) / [dict size $eco_start]}]]
+  close $handle
+  puts [exec cat $report]
+  if {$touched > $limit} {
+    error "eco: $touched instances touched, over the limit of $limit"
+  }
+}
+
+# NET RECORD
+# The pins of each signal and clock net, with their cells' masters and places.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+proc net_record {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return $nets
+}
+
+# WIRE BUFFERS
+# The resizer cannot rebuffer a net that carries extracted parasitics (RSZ-0075), and the
+# nets detoured round the pointer tables load their drivers with 300 to 400 fF. A gate on a
+# failing setup path that drives more than min_cap gets a buffer beside it, which takes over
+# the net's loads and wire, while the driver keeps a short new net. Buffers on such paths are
+# left to the resizer, which can size them in place. The timer keeps the extracted load on
+# the driver's pin until the round is extracted again, so the gain shows only after routing.
+proc buffer_long_nets {buffer min_cap} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max 0 -fields {cap fanout} -digits 3
+  set report [sta::redirect_string_end]
+
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*\d+\s+([0-9.]+)\s+\S+\s+\S+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)\s*$} $line -> cap name pin master]} {
+      continue
+    }
+    if {$cap < $min_cap || [string match sg13g2_buf_* $master]} {
+      continue
+    }
+    dict set drivers $name/$pin $cap
+  }
+
+  # The timer prints names without the database's escapes on brackets.
+  set count 0
+  set scale [$block getDbUnitsPerMicron]
+  dict for {driver cap} $drivers {
+    regexp {^(.*)/([^/]+)$} $driver -> name pin
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name in the database"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name eco_wire_ -net_name eco_wire_net_ \
+      -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
+    puts [format "eco: %s drives %.0f fF, buffered" $driver [expr {1000 * $cap}]]
+    incr count
+  }
+  puts "eco: $count wire buffers"
+}
+
+# PLACEMENT OF THE CHANGED CELLS
+# Cells that kept their master and place are locked while the detailed placer runs, so that
+# only new and resized cells move.
+proc place_changed {before} {
+  set block [ord::get_db_block]
+  join_fences [expr {20 * [$block getDbUnitsPerMicron]}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    set cell [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    if {$cell eq [dict get $before $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $locked] cells held in place"
+  check_placement -verbose
+}
+
+# ROUTING OF THE CHANGED NETS
+# Every net whose pins changed or moved loses its wires, so that the router takes it again.
+# One round of antenna diodes follows. The antenna nets that the flow left open are not the
+# ECO's, and every further round costs a full pass of the router.
+proc route_changed {name before} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set net_name [$net getName]
+    if {![dict exists $before $net_name] || [dict get $before $net_name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr count
+    }
+  }
+  puts "eco: $count nets to route again"
+  global_route -end_incremental
+
+  set route_args [list -verbose 1 -output_drc $::env(BLOCK_BUILD)/${name}_drc.rpt]
+  detailed_route {*}$route_args
+  repair_routed_antennas 1 $route_args
+  check_antennas -report_file $::env(BLOCK_BUILD)/${name}_antennas.rpt
+}
+
+# FILL, VIEWS AND TIMING
+# The views are written before extraction, which drops the router's patches from the
+# database.
+proc finish_round {name round_start eco_start} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+  check_supplies
+  check_grid
+  check_macros
+
+  save_stage $name
+  write_def $::env(BLOCK_BUILD)/$name.def
+  write_verilog $::env(BLOCK_BUILD)/$name.v
+
+  extract_corners $name
+  read_corners $name
+  report_corners $name
+  report_changes $name $round_start $eco_start
+}
