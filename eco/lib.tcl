@@ -180,14 +180,24 @@ proc buffer_long_nets {buffer min_cap} {
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their master and place are locked while the detailed placer runs, so that
-# only new and resized cells move.
+# only new and resized cells move. A cell that has just joined a bank fence stays free, since
+# it may stand outside the fence (clock delay cells beside a bank front do).
 proc place_changed {before} {
   set block [ord::get_db_block]
+  set ungrouped {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL"} {
+      dict set ungrouped $inst 1
+    }
+  }
   join_fences [expr {20 * [$block getDbUnitsPerMicron]}]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[dict exists $ungrouped $inst] && [$inst getGroup] ne "NULL"} {
       continue
     }
     set cell [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
