@@ -180,8 +180,9 @@ proc buffer_long_nets {buffer min_cap} {
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their master and place are locked while the detailed placer runs, so that
-# only new and resized cells move. A cell that has just joined a bank fence stays free, since
-# it may stand outside the fence (clock delay cells beside a bank front do).
+# only new and resized cells move. Only new cells join a bank fence. A cell of the start that
+# joined one would stand outside its fence (clock delay cells beside a bank front do), and
+# moving it in would change the frozen clock tree.
 proc place_changed {before} {
   set block [ord::get_db_block]
   set ungrouped {}
@@ -191,13 +192,15 @@ proc place_changed {before} {
     }
   }
   join_fences [expr {20 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[dict exists $ungrouped $inst] && [$inst getGroup] ne "NULL" && [dict exists $before [$inst getName]]} {
+      [$inst getGroup] removeInst $inst
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
-      continue
-    }
-    if {[dict exists $ungrouped $inst] && [$inst getGroup] ne "NULL"} {
       continue
     }
     set cell [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]

@@ -69,3 +69,7 @@ max = 8.5106
 figure = "touched_fraction"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max = 0.04
+
+# The workload runs at the revision's period, so that power and IR drop are judged at it.
+[power]
+workload = "test=workload +period_ns=8.5106"
