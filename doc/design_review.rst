@@ -3,7 +3,8 @@ Samoa-ROI design review
 
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through
 it. A second reading of the plan added the cases S1 to S5, and the protocol models added M1 and
-M2. Each row gives the failing case, how
+M2. The floorplan and clock structure were changed after the second routed pass, and a review of
+that change added F1 and F2. Each row gives the failing case, how
 serious it is, the fix now in the specification, and the bench run, model or flow run that covers
 it. Bench runs are named as in the test plan (``+test=NAME``), and models as in the model notes.
 
@@ -121,6 +122,40 @@ Found by the models
      - model ``ring_messages``; assertion in ``stitch_gather`` that every return follows a grant
        to the event still in progress, in every bench run. No bench run ends an event with a
        table read in flight.
+
+Found on the revised floorplan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1 (serious)
+     - The table 0 read path misses setup. Its SRAM is clocked at 3.13 ns and the gather's
+       capture registers at 2.62 ns (slow corner), so after 5.36 ns of clock-to-output only
+       2.37 ns at 8.8496 ns and 2.03 ns at 8.5106 ns are left for the merge of the three tables
+       and the wire from west of the gap. The routed path takes 2.39 ns: -0.021 ns at 113 MHz and
+       -0.36 ns at 117.5 MHz. The ECO cannot recover it, since it keeps the tree, the a221oi_1 on
+       the 162 fF net has no larger size, and the other cells were already sized. The clock
+       balancing causes it, because it pulls every group, a one-SRAM tap too, up to the latest
+       group, while the read path and the SRAM input hold both want the SRAM clocked early.
+     - Open. Macro taps leave the balancing and are set at least 0.5 ns before the registers
+       that capture their outputs, since the request and write paths into the tables have over
+       4 ns of slack to give. Each table output is buffered at its pin and the three tables are
+       merged at the gather.
+     - signoff-2 (runs/route-second.rst), and the next whole run
+   * - F2 (minor)
+     - The trunk's first split lies in the middle of the center gap, where the hit inputs, the
+       writer and the gather are placed. Registers on the two sides share one trunk stage and
+       then have at least 2.2 ns of latency each of their own, so the 5% derate charges about
+       0.22 ns to every path across the middle against about 0.05 ns under one tap.
+     - Open. The middle of the strip gets a column of its own, fed from the center node, with
+       the two side trunks balanced to it.
+     - the next whole run
 
 Minor
 -----

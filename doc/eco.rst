@@ -4,8 +4,10 @@ Samoa-ROI 117.5 MHz revision
 The 117.5 MHz revision is the routed 113 MHz layout taken to 8.5106 ns by timing ECO.
 Function, RTL, macros, pins and the power grid stay as they are. The 113 MHz flow is left
 untouched, so ``make`` still rebuilds its database, and the ECO runs as a sequence of rounds
-on that database, each a script of its own in ``eco/`` with its own stage database. After
-three rounds one endpoint still misses setup by 19 ps, so the revision is not yet closed.
+on that database, each a script of its own in ``eco/`` with its own stage database. The
+revision is not closed. On the database of the second routed pass the rounds end at -0.456 ns,
+on the read path of pointer table 0, which no round can mend while the clock tree stays as it
+is (design review, F1).
 
 What may change
 ---------------
@@ -72,6 +74,10 @@ The diodes are counted as added cells by the round's own report, which sign-off 
 
 Rounds
 ------
+
+The rounds were first written and judged on the 113 MHz database of commit 7773bc7, whose
+worst paths ran through nets detoured round the pointer tables. The account below is of that
+database. The figures on the database of the second routed pass follow it.
 
 **Round 1** repairs with the tools alone: ``repair_design`` at 20% slew and capacitance
 margin, setup repair by sizing, and hold repair with 0.03 ns of margin. At 8.5106 ns the start
@@ -184,14 +190,59 @@ Sign-off does not count the antenna diodes. For round 1 its fraction is over the
 passed in every round. The rounds' own extraction agrees with sign-off's setup slack to
 within 1 ps.
 
+On the second routed pass
+-------------------------
+
+The same three rounds ran on the 113 MHz database of the second routed pass (commit 69c32ad,
+run signoff-2 in runs/route-second.rst), by ``make eco`` in the clone that built it, on 7
+threads. That database meets 8.8496 ns but for one path, and starts at -0.360 ns at
+8.5106 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup, slow
+     - TNS, slow
+     - Hold, slow
+     - Hold, fast
+     - Touched
+   * - start, signoff-2 ``final.odb``
+     - -0.360
+     - -11.8
+     - +0.169
+     - +0.026
+     - 0
+   * - ``round1.odb``
+     - -0.394
+     - -1.8
+     - +0.167
+     - +0.022
+     - 74 (0.15%)
+   * - ``round2.odb``
+     - -0.394
+     - -1.8
+     - +0.167
+     - +0.022
+     - 92 (0.19%)
+   * - ``round3.odb``
+     - -0.456
+     - -1.9
+     - +0.167
+     - +0.015
+     - 125 (0.26%)
+
+Round 1 mended every endpoint but the reads of pointer table 0, whose SRAM the clock tree
+clocks 0.52 ns after the gather's capture registers. On that path the a221oi_1 that merges
+the tables drives 64 to 90 fF at 1.2 to 1.8 ns of slew, and it has no larger size. Rounds 2
+and 3 found no net over their thresholds on it, and round 3's one new buffer and moved cells
+lengthened another bit of the same read. The fix belongs in the 113 MHz clock tree (design
+review, F1), since the ECO keeps the tree.
+
 Open items
 ----------
 
-- ``electrical`` fails as it does on the 113 MHz database: slew and capacitance on nets
-  detoured round the pointer tables (184 pins over at the slow corner after rounds 2 and
-  3, against 202 at the start), the tied test pins of the pointer tables, and 147 ports
-  without a buffer. The rounds repair setup and hold only, apart from round 1's
-  ``repair_design``.
+- The whole ECO sign-off on the second pass's rounds is recorded in runs/route-second.rst.
 - The goals check also lists the locked bench goals, which a run without ``bench`` cannot
   judge.
 - ``drc``, ``lvs``, ``routing``, ``antenna``, ``clocks`` and the rest of a whole sign-off have

@@ -187,8 +187,30 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 46,058
      - 877,054
      - route-first
+   * - full-7
+     - frozen RTL, tables split, 18 ROIs
+     - placed, setup repaired
+     - -0.067
+     - -0.1
+     - -0.199
+     - 
+     - 
+     - 
+     - 
+     - route-second
+   * - signoff-2
+     - frozen RTL, tables split, 18 ROIs
+     - GDS, flow from an empty build and the whole sign-off run
+     - -0.021
+     - 0.0
+     - +0.026
+     - 0
+     - 0
+     - 46,960
+     - 899,231
+     - route-second
 
-At 8.5106 ns, full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
+At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record
 roi-count. The RTL changed between full-1, full-2, full-4 and the release run, while the units
 were being written.
