@@ -206,8 +206,8 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - +0.026
      - 0
      - 0
-     - 46,960
-     - 899,231
+     - 48,643
+     - 901,686
      - route-second
 
 At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
