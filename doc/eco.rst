@@ -195,8 +195,8 @@ On the second routed pass
 
 The same three rounds ran on the 113 MHz database of the second routed pass (commit 69c32ad,
 run signoff-2 in runs/route-second.rst), by ``make eco`` in the clone that built it, on 7
-threads. That database meets 8.8496 ns but for one path, and starts at -0.360 ns at
-8.5106 ns:
+threads, with the scripts of commit 0e70999. That database meets 8.8496 ns but for one path,
+and starts at -0.360 ns at 8.5106 ns:
 
 .. list-table::
    :header-rows: 1
@@ -217,27 +217,31 @@ threads. That database meets 8.8496 ns but for one path, and starts at -0.360 ns
      - -0.394
      - -1.8
      - +0.167
-     - +0.022
-     - 74 (0.15%)
+     - +0.026
+     - 55 (0.11%)
    * - ``round2.odb``
      - -0.394
      - -1.8
      - +0.167
-     - +0.022
-     - 92 (0.19%)
+     - +0.026
+     - 58 (0.12%)
    * - ``round3.odb``
-     - -0.456
+     - -0.437
      - -1.9
      - +0.167
-     - +0.015
-     - 125 (0.26%)
+     - +0.026
+     - 60 (0.12%)
 
 Round 1 mended every endpoint but the reads of pointer table 0, whose SRAM the clock tree
 clocks 0.52 ns after the gather's capture registers. On that path the a221oi_1 that merges
 the tables drives 64 to 90 fF at 1.2 to 1.8 ns of slew, and it has no larger size. Rounds 2
-and 3 found no net over their thresholds on it, and round 3's one new buffer and moved cells
-lengthened another bit of the same read. The fix belongs in the 113 MHz clock tree (design
-review, F1), since the ECO keeps the tree.
+and 3 found almost no net over their thresholds on it, and round 3's moved cells lengthened
+another bit of the same read, so the last round is not the best one. The fix belongs in the
+113 MHz clock tree (design review, F1), since the ECO keeps the tree.
+
+A first run of these rounds on the same database let clock delay cells beside the bank
+fronts join their bank's fence, and the placer then moved them in. Sign-off's frozen check
+counted 47 clock tree changes. The rounds now leave the start's cells out of the fences.
 
 Open items
 ----------

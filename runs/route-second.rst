@@ -205,6 +205,33 @@ A round of the ECO scripts at the 113 MHz period on this database (``make eco-ro
 ECO_PERIOD=8.8496`` into a scratch folder) added 7 cells and resized none: the a221oi_1 that
 merges the tables on the failing path has no larger size, so sizing cannot mend it.
 
+The 117.5 MHz revision
+----------------------
+
+``make eco`` ran the three ECO rounds on this database in the same clone (doc/eco.rst has
+their figures), and ``signoff run signoff/samoa_roi_eco.toml --record --only
+function,logic,timing,layout,project`` judged the last round (run eco-2), with ``--only
+decks`` in a run of its own:
+
+::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.43667 ns (at least 0), u_pointer_tables.g_table[0].u_table_ram.u_sram/A_DOUT[25]
+            to u_stitch_gather.entry_address[8]$_DFF_P_/D; 8 of 17847 endpoints miss, by 1.871 ns in all
+    FAIL  electrical   17 of 19 items passed (the same 3 capacitance pins)
+    FAIL  antenna      0 of 1 items passed (the tie net, ratio 334.14)
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF FAIL samoa_roi_eco (not signed off): 24 passed; failed: antenna, slack, electrical
+
+Figures: period 8.5106 ns, setup -0.437 ns, hold +0.026 ns, 0.08% of instances touched (1 added, 22 resized and 14 moved of 48,654),
+70.0 mW on the workload at 8.5106 ns. A first run of the rounds failed the frozen clock tree
+(47 clock delay cells moved into a bank fence), which the rounds' placement step now
+prevents. DECKS_LINE
+
 What the figures point at next
 ------------------------------
 

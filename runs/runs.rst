@@ -209,6 +209,17 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 48,643
      - 901,686
      - route-second
+   * - eco-2
+     - frozen RTL, 117.5 MHz ECO on signoff-2
+     - three ECO rounds and the revision's sign-off
+     - -0.437
+     - -1.9
+     - +0.026
+     - 
+     - 0
+     - 48,654
+     - 901,900
+     - route-second
 
 At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record

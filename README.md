@@ -27,16 +27,19 @@ figure.
 | Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | signoff-2, bench `workload` |
 | Read latency without contention | at most 8 cycles | 7 cycles | signoff-2, bench `workload` |
 | Setup, 113 MHz, slow corner | WNS 0 or better | -0.021 ns, 1 of 17,847 endpoints | signoff-2 |
-| Setup, 117.5 MHz, slow corner | WNS 0 or better | ECO_SETUP | ECO_RUN |
+| Setup, 117.5 MHz, slow corner | WNS 0 or better | -0.437 ns, 8 of 17,847 endpoints | eco-2 |
 | Hold, both corners | 0 or better | +0.026 ns (fast corner) | signoff-2 |
 | Static IR drop | 3% per rail | 0.15% at 68.2 mW on the workload (typical corner) | signoff-2 |
 | Cells | 31,000 planned | 33,747 logic cells at synthesis (+8.9%), 48,643 placed | signoff-2 |
-| ECO instances touched | at most 4% | ECO_TOUCHED | ECO_RUN |
+| ECO instances touched | at most 4% | 0.08% | eco-2 |
 
 signoff-2 is `signoff run signoff/samoa_roi.toml` on the layout that the flow built from an
 empty build folder in a clone of commit 69c32ad (runs/route-second.rst). Its other misses are
 three output pins over the capacitance limit and two nets over the antenna ratio. Port skew,
 slew, hold, routing, DRC and LVS, which failed in the first whole run (signoff-1), pass.
+eco-2 is `signoff run signoff/samoa_roi_eco.toml` on the third ECO round from that layout
+(doc/eco.rst): equivalence, the frozen logic, pins, outline and clock tree, clocks and IR drop
+pass, and the table 0 reads miss setup for the cause that design review F1 gives.
 
 ## Layout of the repository
 
