@@ -246,15 +246,10 @@ counted 47 clock tree changes. The rounds now leave the start's cells out of the
 Open items
 ----------
 
-- The whole ECO sign-off on the second pass's rounds is recorded in runs/route-second.rst.
-- The goals check also lists the locked bench goals, which a run without ``bench`` cannot
-  judge.
-- ``drc``, ``lvs``, ``routing``, ``antenna``, ``clocks`` and the rest of a whole sign-off have
-  not been run on the ECO views.
-- The four ``hit1_data`` shorts to VSS and the NW.b1 markers beside bank 11 of the 113 MHz
-  database are carried over as they are. The antenna nets are not. ``check_antennas`` found
-  21 nets on round 1's first route and none after round 3's diodes, but sign-off's antenna
-  check has not been run on the ECO views.
-- Round 1's figures come from a run of its script before its setup repair was restricted to
-  sizing. That run inserted, removed and cloned no cell in setup repair, so the restriction
-  changes nothing on this database.
+- Setup at 8.5106 ns misses on the reads of pointer table 0 (-0.437 ns on 8 endpoints in run
+  eco-2, runs/route-second.rst). The cure is a table clock that runs early in the 113 MHz tree,
+  and buffers at the table outputs (design review, F1).
+- The last round is taken even when an earlier one was better (round 1 and 2 read -0.394 ns,
+  round 3 -0.437 ns).
+- The three capacitance pins and the tie net's antenna of the 113 MHz layout are carried over.
+  The rounds repair setup and hold, and only round 1 runs ``repair_design``.

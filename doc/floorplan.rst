@@ -152,12 +152,14 @@ The row split by the center gap keeps the east-west capacity of the first arrang
 longest wall is 893 um. At global route, on the later RTL, it had no overflow and 4.5% less wire
 than the first arrangement, and the slow corner's setup before repair read -1.45 ns against
 -3.59 ns. Table 0's read path to the gather is its longest (-0.49 ns after the clock tree,
-repaired at global route).
+repaired at global route). Routed and extracted it is the one setup miss of run signoff-2
+(-0.021 ns), because the clock tree clocks that SRAM 0.52 ns after the gather's registers
+(design review, F1).
 
 Keep-outs
 ---------
 
-Each bank's pin front is a fence 40 um deep and as wide as the bank, starting 2 um from its pin
+Each bank's pin front is a fence 40 um deep and as wide as the bank, starting 2.5 um from its pin
 edge. The fence holds the cells of that bank's ``bank_slice`` and no other cell, so the grant, the
 address and mask selection and the return capture register sit at the SRAM pins, and the tracks
 along the front stay free for the two write lanes and the four return buses. Synthesis keeps

@@ -230,7 +230,8 @@ decks`` in a run of its own:
 Figures: period 8.5106 ns, setup -0.437 ns, hold +0.026 ns, 0.08% of instances touched (1 added, 22 resized and 14 moved of 48,654),
 70.0 mW on the workload at 8.5106 ns. A first run of the rounds failed the frozen clock tree
 (47 clock delay cells moved into a bank fence), which the rounds' placement step now
-prevents. DECKS_LINE
+prevents. ``make views`` then wrote and read back the hand-off views of both databases in the
+clone, and passed on each. DECKS_LINE
 
 What the figures point at next
 ------------------------------

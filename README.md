@@ -5,8 +5,8 @@ concentrator. It takes the zero-suppressed hits of one sensor module (768 rows b
 192 row groups of four rows, a frame every 20 us) from four 32-bit links, keeps the last three
 frames in a ring of twelve 512x64 SRAM banks with three 256x32 pointer tables, and for each
 trigger sends the hits of one integration period that lie in the trigger's rectangles (up to 18)
-as an event frame on a 64-bit stream. It is a flat block in IHP SG13G2, built for 113 MHz, with a
-117.5 MHz revision to follow by timing ECO on the routed database.
+as an event frame on a 64-bit stream. It is a flat block in IHP SG13G2, built for 113 MHz, and its
+117.5 MHz revision is made by timing ECO rounds on the routed 113 MHz database.
 
 ![Routed layout, 4.96 mm by 1.06 mm](runs/route-second.png)
 
