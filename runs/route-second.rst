@@ -238,7 +238,13 @@ What the figures point at next
 
 - The table taps of the clock tree must run early rather than be balanced to the latest
   group, and each table output wants a buffer at its pin (design review, F1). That is the
-  113 MHz setup miss and the 117.5 MHz revision's worst path alike.
+  113 MHz setup miss and the 117.5 MHz revision's worst path alike. A trial on this run's
+  placed database, with each SRAM tap balanced to 0.4 ns before the latest group and nothing
+  else changed, read at global route: SRAM clocks at 2.59 to 2.65 ns in place of 2.94 to
+  3.02 ns, the worst read from an SRAM +0.21 ns in place of +0.10 ns, the worst SRAM input
+  +3.01 ns of setup (A_MEN of bank 1) and +0.05 and +0.03 ns of hold at the slow and fast
+  corners, and the stage's setup +0.180 ns in place of +0.101 ns. It was not routed, and the
+  change is not in the flow yet.
 - The trunk's first split in the middle of the center logic costs about 0.17 ns of derate on
   every path across it (design review, F2).
 - The three capacitance pins are bank 7's grant gates and a bank 5 SRAM output, just over
