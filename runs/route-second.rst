@@ -231,7 +231,7 @@ Figures: period 8.5106 ns, setup -0.437 ns, hold +0.026 ns, 0.08% of instances t
 70.0 mW on the workload at 8.5106 ns. A first run of the rounds failed the frozen clock tree
 (47 clock delay cells moved into a bank fence), which the rounds' placement step now
 prevents. ``make views`` then wrote and read back the hand-off views of both databases in the
-clone, and passed on each. DECKS_LINE
+clone, and passed on each. ``--only decks`` on the same views passed: DRC (53 min) and LVS clean.
 
 What the figures point at next
 ------------------------------

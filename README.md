@@ -38,8 +38,8 @@ empty build folder in a clone of commit 69c32ad (runs/route-second.rst). Its oth
 three output pins over the capacitance limit and two nets over the antenna ratio. Port skew,
 slew, hold, routing, DRC and LVS, which failed in the first whole run (signoff-1), pass.
 eco-2 is `signoff run signoff/samoa_roi_eco.toml` on the third ECO round from that layout
-(doc/eco.rst): equivalence, the frozen logic, pins, outline and clock tree, clocks and IR drop
-pass, and the table 0 reads miss setup for the cause that design review F1 gives.
+(doc/eco.rst): equivalence, the frozen logic, pins, outline and clock tree, clocks, IR drop,
+DRC and LVS pass, and the table 0 reads miss setup for the cause that design review F1 gives.
 
 ## Layout of the repository
 
