@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 THREADS ?= 8
 
-.PHONY: all bench xcheck ci-bench ci-early ci-floorplan clean
+.PHONY: all bench xcheck proofs ci-bench ci-early ci-floorplan clean
 
 all: place
 
@@ -26,6 +26,17 @@ ci-floorplan: check-floorplan check-floorplan-bad
 
 xcheck:
 	bash scripts/xcheck.sh
+
+# MUTANT PROOFS
+# The surviving mutants that the pins cannot show. Each bad case must fail for its own reason.
+proofs:
+	mkdir -p build/proofs
+	bash tests/cases/entry_count_cone.sh good
+	! bash tests/cases/entry_count_cone.sh bad > build/proofs/entry_count_bad.log 2>&1
+	grep -q "Assertion failed: selection is not empty" build/proofs/entry_count_bad.log
+	bash tests/cases/held_set_proof.sh good
+	! bash tests/cases/held_set_proof.sh bad > build/proofs/held_set_bad.log 2>&1
+	grep -q "DONE (FAIL" build/proofs/held_set_bad.log
 
 scan-shift:
 	bash scripts/scan_shift.sh

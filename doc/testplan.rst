@@ -160,8 +160,12 @@ Runs
        the second damaged frame is two behind and keeps its table. After each, STATUS must show
        only the tables that the rule keeps, triggers for the repeated tag and the tag after it
        wait for their frames and return every hit, and triggers for the missed frames before it
-       are out of range.
-     - 22,400
+       are out of range. Then an outage of 16 frames, with a trigger for the frame before the
+       damaged one whose range check falls in the two cycles at the new frame's table open
+       (Window at a table open, below), and frame N + 1 damaged at group 50 under the event
+       (N, 100), held by a low ``evt_ready`` until the second frame after the damaged one has
+       closed its group 0.
+     - 28,500
    * - ``+test=halfword``
      - five frames of groups of 3, 2, 1 and 0 hits, in five shapes, with up to 12 idle cycles
        between groups, and triggers (N, 150), (N, 1) and (N, 191) sent while frame N + 1 is
@@ -213,7 +217,9 @@ way:
   stored frame are out of range, and every event for a damaged frame N, or for a frame N + 1
   damaged before group T - 1 closed, carries the link-error flag alone.
 - ``recovery``: every event for a damaged frame N, or for a frame N + 1 damaged before group
-  T - 1 closed, carries the link-error flag alone. Events whose range closed before the damage,
+  T - 1 closed, carries the link-error flag alone, also when the event is still reading while
+  two more frames close their group 0. The event that takes a table in the window at a table
+  open carries the overwritten flag alone and no hits. Events whose range closed before the damage,
   and the events for the repeated tag and the tag after it, carry no flag. Triggers for the frames
   that were missed before the repeated tag are out of range. STATUS shows three tables valid
   before the repeated tag, then the new one alone (recoveries of 1 and 15), or the new one and
@@ -270,16 +276,35 @@ Not covered
   that one event may cover, but no run builds such an event.
 - The design review's case M2 (a table return after its event ended). No pin shows it, and it is
   left to an assertion in the RTL.
-- A trigger that meets the two cycles in which an open has already moved the writer's frame but
-  not yet cleared a table. The model accepts the overwritten flag there, and no run aims at it.
+
+Window at a table open
+----------------------
+
+The writer's frame moves two cycles before the tag registers show an open, so in those two cycles
+the gather can still find a table that the open clears. After an outage of 16 frames the new
+frame takes the damaged frame's tag. A trigger for the frame before it, whose range check falls
+in the window, finds frame N in its own table and frame N + 1 in the damaged table of the same
+tag, which the open then clears. The event must end with the overwritten flag alone and no hits,
+since the clear arrives before E is read.
+
+``recovery`` sends the trigger's last beat three idle link cycles before the group 191 markers
+that start the new frame (``WINDOW_GAP`` in the bench), so that by the specification's cycle
+counts the range check meets the new frame one cycle before the tag registers change. A probe
+bound to the gather in a local build showed the event starting in the cycle of the open, with the
+damaged table as N + 1, and ending at the clear in the next cycle. The bench itself reads only
+the pins, so it relies on the cycle counts above.
+
+The check failed, as it must, on a copy of the RTL whose pointer tables never clear a table at an
+open (the event returned 1,058 hits with no flag), and on the RTL of commit 7773bc7, which came
+before the clearing rule.
 
 Surviving mutants
 -----------------
 
 The sign-off mutant run (``signoff run signoff/samoa_roi.toml --only
-lock,design,bench,coverage,mutants -j 2``, on the RTL with the table clearing rule) caught 28 of
-the 30 mutants drawn over all modules and 19 of the 20 in control logic, with one more proved
-equivalent. The earlier survivors stand as follows:
+lock,design,bench,coverage,mutants -j 3``) catches 29 of the 30 mutants drawn over all modules
+and 19 of the 20 in control logic, with one more proved equivalent. The benches reach 99.8% of
+the lines and 99.6% of the branches. The survivors of earlier runs stand as follows:
 
 .. list-table::
    :header-rows: 1
@@ -295,32 +320,61 @@ equivalent. The earlier survivors stand as follows:
      - caught by ``recovery``: the triggers that reach frame N after the frame following the
        damaged N + 1 has closed its group 0 take their end from the row pointer copy. In
        ``link_errors`` every such event starts while the row pointer still stands in N + 1.
-   * - ``frame_writer``
-     - one bit of the table entry's hit count stuck at 0
-     - survives
    * - ``stitch_gather``
-     - ``end_known`` stuck at 0 in the cut of an event whose frame N + 1 is damaged
-     - survives
+     - ``end_known`` stuck at 0 in the cut of an event whose frame N + 1 is damaged (mutant 27)
+     - caught by ``recovery``: the event (N, 100) with N + 1 damaged at group 50 is still reading
+       when the second frame after N + 1 closes its group 0. The cut then acts again and takes
+       the row pointer copy, which now stands at the end of the frame after N + 1, so the event
+       returns 1,783 hits where 724 are in range.
+   * - ``frame_writer``
+     - one bit of the table entry's hit count stuck at 0 (mutant 20)
+     - survives in the sign-off count, shown equivalent at the pins below
    * - ``roi_filter``
-     - the one-hot set register's load condition inverted
-     - survives
+     - the one-hot set register's load condition inverted (mutant 95)
+     - survives in the sign-off count, proved equivalent at the filter's ports below
 
-The reasons for the three that survive:
+Sign-off's own proof cuts the SRAMs out, so for mutant 20 it sees the table SRAM's data input
+change, and its proof of mutant 95 does not finish in its time limit. We answer both with checks
+of our own in ``tests/cases``, which write into ``build/proofs``:
 
-- The entry's hit count is written to the table SRAM and read by no unit, so no pin or register
-  shows it. A check of the table writes by hierarchical reference to the table wrapper's write
-  port would see it, but the bench must drive and read the block at its pins only. Sign-off
-  rejects a bench that reaches inside the design, and the gate-level runs keep no such
-  hierarchy, so we do not add one.
-- With ``end_known`` stuck, the cut also acts on an event whose end address is already known. The
-  ``recovery`` run drives the orderings that could show it: E read before the damage with the
-  event held by a low ``evt_ready``, damage 0 to 3 cycles after group T - 1 closes, and events
-  with T of 0 queued behind a held one. Each returns its whole range without a flag, so in these
-  orderings the cut with E known changes nothing at the pins, and we found no other ordering in
-  the specification in which it would.
-- With the load condition inverted, the set register loads in idle cycles of the word bus
-  instead of valid ones. That differs at the pins only when words of a new event follow a word of
-  the previous one with no idle cycle between, and the gather's front end (range check, two table
-  reads, first issue) leaves idle cycles before every event's first read. Neither ``realtime``,
-  which serves three events with disjoint row bands back to back after a low ``evt_ready``, nor
-  the pairs of ``limits``, led by events of one hit under 30% ``evt_ready``, shows it.
+- ``entry_count_cone.sh`` reads the RTL with a table SRAM model that keeps each data bit in its
+  own column, splits every cell and net into single bits, and asserts that the output cone of
+  the entry's count bits [16:4] in the writer's W2 register holds no port of ``samoa_roi``. The
+  cone ends at the gather's ``table_return_entry`` count field, which nothing reads (297 objects),
+  so no input sequence can show a fault in these bits at the pins. ``entry_count_cone.sh bad``
+  starts from the end address's half bit instead, and fails as it must, on ``evt_data``,
+  ``evt_valid`` and ``evt_last``. The ring SRAMs and the clock gate cell stay black boxes, which
+  can only widen the cone.
+- ``held_set_proof.sh`` proves two properties with SBY (``abc pdr``, unbounded). First, on the
+  gather with every input free, that its word bus keeps the set in idle cycles, carries no
+  hits in them, gives every word of an event its header's set, and puts an idle cycle between a
+  header and the event's first data word. The gather's own assertion that no trigger arrives
+  while three are queued is taken as given, since the roi store holds three sets. Second, that
+  the filter and its copy with the load condition inverted give equal words and keep bits in
+  every cycle, from equal starts, for any input that has these properties. Together they show
+  mutant 95 equivalent at the block's pins. ``held_set_proof.sh bad`` runs both proofs on a
+  gather whose word set follows the head trigger in every cycle and on a filter whose set
+  register ignores headers, and both fail as they must.
+
+Neither check is part of sign-off, whose count keeps both mutants as survivors. ``make proofs``
+runs both, with their bad cases, and CI runs it.
+
+Two tables with one tag
+-----------------------
+
+Before the table clearing rule (commit 7773bc7), a trigger could find two valid tables with its
+frame's tag after recoveries that add up to 16 frames (design review, M1). The gather takes the
+lowest matching table index for N and N + 1, but forms the damaged and truncated bits as the OR
+over every matching table (``frame_damaged`` and ``frame_truncated`` in ``stitch_gather``). With
+an old damaged table beside the new one, the event for the repeated tag therefore ends at once
+with the link-error flag, although the index points at the new table.
+
+We ran ``recovery`` on the RTL of 7773bc7 in Verilator and on a netlist of that RTL from
+``synth -flatten``, from two random starts. Both gave the same 11 errors at the same cycles
+(triggers for the repeated tag ending early with the link-error flag, and STATUS showing three
+tables). The disagreement between Verilator and the synthesized netlist that was seen on this RTL
+was therefore not reproduced, and its cause stays unknown. The mixed lookup is a construct of
+the RTL and not of either simulator, and it is still in the RTL. With the clearing rule no two
+valid tables carry one tag at any time, since the open invalidates the reused table and clears
+the others in the same cycle, so the OR over matches reads one table only. ``recovery`` passes on
+a netlist of the current RTL from ``synth -flatten``, from three random starts.

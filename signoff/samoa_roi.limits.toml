@@ -72,3 +72,9 @@ max = 2260
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 8
+
+# Outline at the starting utilization of 52%: the frozen RTL's cells and the fifteen SRAMs
+# give a core of 4,950 x 1,051 um and a die of 4,958 x 1,058 um (5.247 mm2).
+[[goal]]
+figure = "die_area_um2"
+max = 5250000

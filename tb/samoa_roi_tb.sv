@@ -12,6 +12,10 @@ module samoa_roi_tb;
   localparam int SLOT_MARGIN = 40;          // idle link cycles at the end of a workload frame
   localparam int MAX_ERRORS = 20;
 
+  // Idle link cycles between a trigger's last beat and the markers that start a frame, so that
+  // the trigger's range check meets the new frame one cycle before the tag registers change.
+  localparam int WINDOW_GAP = 3;
+
   // SHAPES OF A FRAME ON THE LINKS
   localparam int SHAPE_FULL = 0;            // every link busy in every cycle
   localparam int SHAPE_EVERY = 1;           // four hits in every n-th cycle
@@ -1216,6 +1220,8 @@ module samoa_roi_tb;
     link_cycle_t withheld[$];
     longint start;
     longint damaged;
+    bit [3:0] tag;
+    bit [15:0] window;
     watchdog_cycles = 60000;
     all.push_back(rectangle(0, 767, 0, 255));
 
@@ -1323,7 +1329,6 @@ module samoa_roi_tb;
 
     // Frame N + 1 damaged 0 to 3 cycles after group T - 1 closes: no flag, and every hit.
     for (int gap = 0; gap < 4; gap++) begin
-      bit [3:0] tag;
       tag = writer_tag();
       sizes_random(3, 10);
       void'(send_frame(tag, SHAPE_RANDOM, 2, 0, 80));
@@ -1336,6 +1341,50 @@ module samoa_roi_tb;
       drain(100);
     end
 
+    // An outage of 16 frames, so the new frame takes the damaged frame's tag. The trigger for the
+    // frame before it is timed so that its range check falls in the two cycles in which the
+    // writer is on the new frame while the damaged table of that tag is still valid. The event
+    // takes that table as N + 1, and the open clears it before E is read.
+    tag = writer_tag();
+    for (int frame = 0; frame < 2; frame++) begin
+      recovery_frame(tag + 4'(frame));
+      void'(send_built());
+    end
+    send_cut_frame(tag + 4'd2, 60);
+    wait_links_idle();
+    wait_quiet(50);
+    window = send_trigger(tag + 4'd1, 30, all);
+    send_idle(WINDOW_GAP);
+    send_sync(tag + 4'd1);
+    for (int frame = 2; frame < 4; frame++) begin
+      recovery_frame(tag + 4'(frame));
+      void'(send_built(30));
+    end
+    drain(100);
+
+    // Frame N + 1 damaged before group T - 1 closes, with the event held by a low evt_ready until
+    // the second frame after the damaged one has closed its group 0. E stays at the end of
+    // N + 1's last closed group.
+    tag = writer_tag();
+    recovery_frame(tag);
+    void'(send_built());
+    wait_links_idle();
+    ready_low_until = cycle + 100000;
+    flagged.push_back(send_trigger(tag, 100, all));
+    send_cut_frame(tag + 4'd1, 50);
+    send_sync(tag + 4'd1);
+    for (int frame = 2; frame < 4; frame++) begin
+      recovery_frame(tag + 4'(frame));
+      void'(send_built());
+    end
+    wait_links_idle();
+    wait_cycles(50);
+    ready_low_until = 0;
+    drain(100);
+
+    expect_flags(window, 5'b01000, "N + 1 taken in the open's window and cleared");
+    if (model.trigger_by_number(window) != null && model.trigger_by_number(window).hits_out > 0)
+      fail($sformatf("event in the open's window returned %0d hits", model.trigger_by_number(window).hits_out));
     foreach (flagged[index]) expect_flags(flagged[index], 5'b00100, "frame N or N + 1 damaged");
     foreach (clean[index]) expect_flags(clean[index], 5'b00000, "range stored in full");
     foreach (missing[index]) expect_flags(missing[index], 5'b00001, "frame has no table");
