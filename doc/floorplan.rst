@@ -287,9 +287,16 @@ Tie cells
 
 A tie cell drives the flip-flops that have no reset and the SRAMs' unused inputs (``A_BIST_*``,
 ``A_DLY`` and a few ``A_DIN`` and ``A_BM`` bits of the tables). Ties of ordinary cells are shared,
-eight loads to a cell in name order. Each of the 2,055 tied SRAM inputs gets a tie cell of its
-own, named in the SRAM's hierarchy so that it joins the bank's fence, and placement puts it at
-the pin. This adds about 13,000 um2 of cells.
+eight loads to a cell in name order, before placement. Each of the 2,055 tied SRAM inputs gets a
+tie cell of its own, named in the SRAM's hierarchy so that it joins the bank's fence, and
+placement puts it at the pin. This adds about 13,000 um2 of cells.
+
+The bits of one register can lie far apart once placed. In run signoff-2 one tie drove the reset
+pins of eight return registers along a bank's pin edge, and its Metal2 net broke the antenna
+ratio (336 against 200), which no diode can mend on a tie net. After global placement the loads
+of the shared ties are therefore shared out again by position, at most eight to a tie within a
+square of 50 um, with each tie placed among its loads. On the frozen RTL this turns 876 shared
+ties into 1,320.
 
 Shared, the ties drove wires along the pin edge, and synthesis had also hung all 240 tied inputs
 of the three tables on the tie of ``scan_out[0]``, which the tie sharing left alone because it

@@ -264,3 +264,65 @@ proc finish_round {name round_start eco_start} {
   report_corners $name
   report_changes $name $round_start $eco_start
 }
+
+# ROUND RESULT
+# A round is taken only if it ends better than it started: no worse in hold at either corner,
+# and a better worst setup slack, or the same one with less total negative slack. Otherwise
+# its database, views and parasitics are replaced by its start's, so that the next round
+# starts where this one did.
+proc corner_slacks {name} {
+  set slacks {}
+  set handle [open $::env(BLOCK_BUILD)/${name}_corners.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\w+)_wns_ns (\S+) tns_ns (\S+)$} $line -> check wns tns]} {
+      dict set slacks $check [list $wns $tns]
+    }
+  }
+  close $handle
+  foreach check {setup_slow hold_slow hold_fast} {
+    if {![dict exists $slacks $check]} {
+      error "eco: no $check slack in ${name}_corners.rpt"
+    }
+  }
+  return $slacks
+}
+
+proc take_round {name start start_files} {
+  set result [corner_slacks $name]
+  set before [corner_slacks $start]
+  set taken 1
+  foreach check {hold_slow hold_fast} {
+    if {min(0.0, [lindex [dict get $result $check] 0]) < min(0.0, [lindex [dict get $before $check] 0]) - 0.001} {
+      set taken 0
+    }
+  }
+  lassign [dict get $result setup_slow] wns tns
+  lassign [dict get $before setup_slow] start_wns start_tns
+  if {$wns < $start_wns - 0.001 || (abs($wns - $start_wns) <= 0.001 && $tns <= $start_tns)} {
+    set taken 0
+  }
+  set line [format "eco: %s setup %.3f ns (tns %.1f) against %.3f ns (tns %.1f) at its start, %s" \
+    $name $wns $tns $start_wns $start_tns [expr {$taken ? "taken" : "not taken, its start stays"}]]
+  puts $line
+  set handle [open $::env(BLOCK_BUILD)/${name}_changes.rpt a]
+  puts $handle "round_taken $taken"
+  close $handle
+  if {!$taken} {
+    dict for {suffix file} $start_files {
+      file copy -force $file $::env(BLOCK_BUILD)/$name$suffix
+    }
+    file copy -force $::env(BLOCK_BUILD)/${start}_corners.rpt $::env(BLOCK_BUILD)/${name}_corners.rpt
+  }
+}
+
+# The views of a round's start, by suffix.
+proc start_files {start} {
+  set build $::env(BLOCK_BUILD)
+  if {$start eq "start"} {
+    set base [file rootname $::env(ECO_START)]
+    return [dict create .odb $::env(ECO_START) .def $base.def .v $base.v \
+      _slow.spef $build/start_slow.spef _fast.spef $build/start_fast.spef]
+  }
+  return [dict create .odb $build/$start.odb .def $build/$start.def .v $build/$start.v \
+    _slow.spef $build/${start}_slow.spef _fast.spef $build/${start}_fast.spef]
+}

@@ -27,3 +27,4 @@ place_changed $cells_before
 report_changes round1 $cells_before $eco_start
 route_changed round1 $nets_before
 finish_round round1 $cells_before $eco_start
+take_round round1 start [start_files start]

@@ -25,3 +25,4 @@ place_changed $cells_before
 report_changes round2 $cells_before $eco_start
 route_changed round2 $nets_before
 finish_round round2 $cells_before $eco_start
+take_round round2 round1 [start_files round1]

@@ -25,3 +25,4 @@ place_changed $cells_before
 report_changes round3 $cells_before $eco_start
 route_changed round3 $nets_before
 finish_round round3 $cells_before $eco_start
+take_round round3 round2 [start_files round2]

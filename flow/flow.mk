@@ -34,7 +34,7 @@ export SYNTH_LIBERTY := $(SLOW_LIB)
 export MACRO_LIBERTY := $(MACRO_SLOW_LIB)
 
 OPENROAD := $(FLOW_RUN) openroad -no_init -threads $(NUM_CORES) -exit
-FLOW_LIB := flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/netlist.tcl
+FLOW_LIB := flow/lib/platform.tcl flow/lib/layer_rc.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/netlist.tcl
 BLOCK_FLOW := flow/$(BLOCK)/config.mk
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad
@@ -105,7 +105,8 @@ $(BLOCK_BUILD)/route_slow.spef $(BLOCK_BUILD)/route_fast.spef &: $(BLOCK_BUILD)/
 	$(OPENROAD) -log $(BLOCK_BUILD)/extract.log flow/lib/extract.tcl
 
 $(BLOCK_BUILD)/postroute.odb: $(BLOCK_BUILD)/route.odb $(BLOCK_BUILD)/route_slow.spef $(BLOCK_BUILD)/route_fast.spef \
-    $(SDC_FILE) $(BACK_END_LIB) flow/lib/extract.tcl flow/lib/postroute.tcl
+    $(SDC_FILE) $(BACK_END_LIB) flow/lib/extract.tcl flow/lib/postroute.tcl flow/lib/postroute_round.tcl \
+    flow/lib/postroute_lib.tcl
 	$(OPENROAD) -log $(BLOCK_BUILD)/postroute.log flow/lib/postroute.tcl
 
 # FILL, FINAL DATABASE AND DEF
@@ -125,6 +126,18 @@ $(BLOCK_BUILD)/final.gds: $(BLOCK_BUILD)/final.def flow/lib/stream.py
 $(BLOCK_BUILD)/final.png: $(BLOCK_BUILD)/final.gds flow/lib/picture.py
 	$(FLOW_RUN) klayout -zz -r flow/lib/picture.py -rd gds_file=$< -rd png_file=$@ \
 	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd width=1500 -rd height=320
+
+# LAYER VALUES OF THE ESTIMATES
+# fit-rc writes flow/lib/layer_rc.tcl from a routed layout, and fit-rc-check times the 100
+# worst endpoints on the global route under those values against the extraction. Neither is
+# part of the build, since every stage reads the fitted values.
+.PHONY: fit-rc fit-rc-check
+
+fit-rc: $(BLOCK_BUILD)/route.odb $(BLOCK_BUILD)/route_slow.spef
+	$(OPENROAD) -log $(BLOCK_BUILD)/fit_rc.log flow/lib/fit_rc.tcl
+
+fit-rc-check: $(BLOCK_BUILD)/groute.odb $(BLOCK_BUILD)/route_slow.spef
+	$(OPENROAD) -log $(BLOCK_BUILD)/fit_rc_check.log flow/lib/fit_rc_check.tcl
 
 # CLOCK SKEW, INSERTION DELAY AND UTILIZATION
 clock-report: $(BLOCK_BUILD)/final.odb
@@ -150,16 +163,28 @@ for check in $(1); do \
 done
 endef
 
+# The 113 MHz sign-off and the ECO rounds, which only read the 113 MHz database, run side by
+# side. SIGNOFF_FLAGS=--record adds both runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-base signoff-revision
+
 signoff:
 	rm -rf $(BLOCK_BUILD) $(ECO_BUILD)
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-base signoff-revision
+
+signoff-base:
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(call run_checks,$(SIGNOFF_CHECKS)); \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+signoff-revision:
+	status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(call run_checks,$(ECO_CHECKS)); \
-	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views BLOCK_BUILD=$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) \
 	  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.gds || status=1; \
 	exit $$status

@@ -24,11 +24,13 @@ global_route -end_incremental
 
 # TIMING REPAIR
 # The routed clock wires read slower than their placement estimate, which moves hold most
-# where a gated branch meets the main tree.
+# where a gated branch meets the main tree. Setup is repaired with 0.3 ns in hand, because
+# even with the fitted layer values the global route reads the 100 worst endpoints of the
+# extracted layout 0.5 ns better on average (coupling along the Metal5 lanes, and detours).
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 0.3
 remove_buffer_chains 4
-repair_timing -setup -skip_pin_swap -skip_buffering
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 join_fences $reach

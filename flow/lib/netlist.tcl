@@ -121,4 +121,176 @@ proc join_fences {reach} {
     }
   }
   puts "fences: $joined repair cells joined a bank front"
+
+  # A member that starts even partly outside its fence stops the detailed placer (DPL-0017,
+  # reported on another cell of the fence), as a wire buffer on an SRAM pin at the end of a
+  # bank did. Every member is drawn inside its fence first.
+  set drawn 0
+  foreach group [$block getGroups] {
+    set boxes [[$group getRegion] getBoundaries]
+    if {[llength $boxes] != 1} {
+      continue
+    }
+    set box [lindex $boxes 0]
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set inside_x [expr {max([$box xMin], min([$box xMax] - [$master getWidth], $x))}]
+      set inside_y [expr {max([$box yMin], min([$box yMax] - [$master getHeight], $y))}]
+      if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr drawn
+      }
+    }
+  }
+  puts "fences: $drawn members drawn inside their fence"
+}
+
+# TIES BY POSITION
+# Ties are shared out by name before placement, and the bits of one register can then lie
+# far apart, for example the return registers along a bank's 784 um pin edge. A tie net
+# several hundred um long breaks the antenna ratio at its gates and cannot take a diode, so
+# once the cells are placed the loads of ordinary cells are shared out again by position:
+# by squares of the given span, at most fanout to a tie, each tie placed among its loads.
+proc regroup_ties {master_name port_name fanout span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set before 0
+  set squares {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $port_name] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend squares [list [expr {$x / $span}] [expr {$y / $span}]] [list $x $y $iterm]
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr before
+  }
+
+  set count 0
+  foreach square [lsort -dictionary [dict keys $squares]] {
+    set members [lsort -integer -index 0 [dict get $squares $square]]
+    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+      set group [lrange $members $first [expr {$first + $fanout - 1}]]
+      set prefix ""
+      regexp {^(.*/)} [[[lindex $group 0 2] getInst] getName] -> prefix
+      set name "${prefix}${master_name}_local_$count"
+      set tie [odb::dbInst_create $block $master $name]
+      set tie_net [odb::dbNet_create $block "${name}_$port_name"]
+      [$tie findITerm $port_name] connect $tie_net
+      foreach member $group {
+        [lindex $member 2] connect $tie_net
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "ties: $before shared $master_name cells replaced by $count, each within a square of [expr {$span / [$block getDbUnitsPerMicron]}] um"
+}
+
+# MACRO OUTPUTS
+# An SRAM output may drive only 64 fF, about 300 um of wire. A return capture flop is
+# therefore moved to its bank's data pin, just outside the macro, where its fence holds it.
+# A pointer table's outputs feed the gather's merge of the three tables, across the center
+# gap, so each gets a buffer at its pin and each merge gate goes to the middle of its own
+# loads, which leaves the long wires to the buffers and not to a weak gate.
+proc place_macro_outputs {buffer_name clearance} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer_name]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set flops 0
+  set buffers 0
+  set gates 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {abs($y - [$box yMax]) < abs($y - [$box yMin])} {
+        set y [expr {[$box yMax] + $clearance}]
+      } else {
+        set y [expr {[$box yMin] - $clearance - $row_height}]
+      }
+      set loads {}
+      foreach sink [$net getITerms] {
+        if {$sink ne $iterm} {
+          lappend loads $sink
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+        set flop [[lindex $loads 0] getInst]
+        $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] $y
+        incr flops
+        continue
+      }
+      set name [$macro getName]_[[$iterm getMTerm] getName]
+      set name [string map {\\ "" [ _ ] "" . _ / _} $name]_buffer
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      incr buffers
+      foreach load $loads {
+        set gate [$load getInst]
+        set points {}
+        foreach gate_output [$gate getITerms] {
+          if {[$gate_output isOutputSignal] && [$gate_output getNet] ne "NULL"} {
+            foreach sink [[$gate_output getNet] getITerms] {
+              if {$sink ne $gate_output} {
+                lappend points [[$sink getInst] getLocation]
+              }
+            }
+          }
+        }
+        if {[[$gate getMaster] isSequential] || ![llength $points]} {
+          continue
+        }
+        set gate_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set gate_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        $gate setLocation $gate_x $gate_y
+        incr gates
+      }
+    }
+  }
+  puts "macro outputs: $flops capture flops moved to their pins, $buffers pins buffered, $gates gates moved to their loads"
 }

@@ -10,6 +10,12 @@ check_constrained
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# MACRO OUTPUTS AND TIES
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+place_macro_outputs sg13g2_buf_4 [expr {4 * $dbu}]
+regroup_ties sg13g2_tiehi L_HI 8 [expr {50 * $dbu}]
+regroup_ties sg13g2_tielo L_LO 8 [expr {50 * $dbu}]
+
 # SCAN CHAINS
 # Eight chains on core_clk and one on reg_clk, stitched in placement order.
 set core_flops [scan_chains core_clk 0 8]
@@ -22,7 +28,7 @@ puts "scan: $core_flops core_clk and $port_flops reg_clk flip-flops stitched"
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
-join_fences [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+join_fences [expr {20 * $dbu}]
 
 # DETAILED PLACEMENT
 # No padding here: with fences, detailed_placement crashes on padded cells.

@@ -22,11 +22,13 @@ proc read_timing_views {} {
 }
 
 # CELL CHOICE, PARASITICS AND ROUTING LAYERS
-# Metal2 is kept emptiest in global routing, since a crowded Metal2 slows detailed routing
-# most on this kit.
+# The layer values of the estimates are fitted to the extraction of a routed layout of this
+# block (make fit-rc), since the platform's read the table reads 1.8 ns faster than their
+# extracted wires. Metal2 is kept emptiest in global routing, since a crowded Metal2 slows
+# detailed routing most on this kit.
 proc set_design_rules {} {
   set_dont_use $::env(DONT_USE_CELLS)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/lib/layer_rc.tcl
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5

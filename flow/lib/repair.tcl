@@ -135,12 +135,3 @@ proc repair_routed_antennas {rounds route_args} {
   }
   return $count
 }
-
-# WIRE PARASITICS
-# Steiner estimates get the same 12% spread between the corners as the corner SPEF files.
-# The platform's mean signal capacitance matches the kit's extraction of the routed block.
-proc spread_wire_rc {} {
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance [expr {$scale * 1.73072e-04}]
-  }
-}

@@ -224,17 +224,25 @@ set right [tcl::mathfunc::max {*}$xs]
 set levels [expr {max(1, round(log(double($right - $left) / $column_width) / log(2)))}]
 set columns [expr {1 << $levels}]
 set column_width [expr {double($right - $left) / $columns}]
-puts [format "clock: trunk at y %.1f um, %d columns of %.1f um" \
+set root_x [expr {($left + $right) / 2}]
+puts [format "clock: trunk at y %.1f um, %d columns of %.1f um and a center column" \
   [expr {double($trunk_y) / $dbu}] $columns [expr {$column_width / $dbu}]]
 
 # SINKS TO TAPS
 # Each column has a tap on either side of the trunk line, and one beyond any macro that
 # stands between the line and its registers. Each macro gets a tap of its own, because the
 # tree builder drives macros from the root of a subtree, ahead of its registers.
+# The trunk's first split lies in the middle of the strip, where the writer, gather, filter
+# and packer talk to each other, so the registers within half a column of it form a center
+# column of their own, fed from the center node. Otherwise the two halves of that logic
+# would share nothing below the center node and pay derate on the whole unshared latency.
 set tap_sinks {}
 foreach iterm $sinks {
   lassign [pin_location $iterm] x y
   set column [expr {min($columns - 1, int(($x - $left) / $column_width))}]
+  if {abs($x - $root_x) < $column_width / 2} {
+    set column center
+  }
   if {[[[$iterm getInst] getMaster] isBlock]} {
     set side [[$iterm getInst] getName]
   } elseif {[macro_between $x [expr {min($y, $trunk_y)}] [expr {max($y, $trunk_y)}]]} {
@@ -246,20 +254,29 @@ foreach iterm $sinks {
 }
 
 # TRUNK
-set root_x [expr {($left + $right) / 2}]
 lassign [pin_location [lindex [$clock_net getBTerms] 0]] port_x port_y
 set root_net [add_buffer $trunk_master $clock_net $port_x [expr {$port_y + 10 * $dbu}]]
 set center_net [add_branch $root_net [list $port_x $port_y $port_x $trunk_y $root_x $trunk_y]]
 
 # Each node at the center of a group of columns feeds the centers of its two halves over
 # equal wires, down to one column, whose node feeds the column's taps.
+# The center column's node sits at the center node, behind as many trunk buffers as a
+# column node has, so that it needs few delay cells.
 set tap_nets {}
-set nodes [list [list $center_net 0 $columns]]
+set center_column_net $center_net
+for {set level 0} {$level < $levels} {incr level} {
+  set center_column_net [add_branch $center_column_net [list $root_x $trunk_y $root_x $trunk_y]]
+}
+set nodes [list [list $center_net 0 $columns] [list $center_column_net center center]]
 while {[llength $nodes]} {
   set nodes [lassign $nodes node]
   lassign $node net first last
-  set x [expr {$left + ($first + $last) / 2.0 * $column_width}]
-  if {$last - $first > 1} {
+  if {$first eq "center"} {
+    set x $root_x
+  } else {
+    set x [expr {$left + ($first + $last) / 2.0 * $column_width}]
+  }
+  if {$first ne "center" && $last - $first > 1} {
     set middle [expr {($first + $last) / 2}]
     foreach {low high} [list $first $middle $middle $last] {
       set child_x [expr {$left + ($low + $high) / 2.0 * $column_width}]
@@ -370,7 +387,12 @@ while {[set added [split_fanout 8]]} {
 # BALANCE
 # Every group (a tap, or a wide gate's feed) is timed by the mean late arrival at its
 # registers. An early group gets delay buffers ahead of its tap or gate, one for each whole
-# 0.1 ns that it lies ahead of the latest group, until the means lie within 0.1 ns.
+# 0.1 ns that it lies ahead of its target, until every group lies within 0.1 ns of it. The
+# registers' target is the latest group.
+# An SRAM's read is the longest path of its bank or table, while its inputs have time to
+# spare, so each SRAM tap is scheduled on its own. Its target splits the difference between
+# its worst input and worst output setup slack, moved no later than the registers' target,
+# no more than 1 ns ahead of it, and no later than the input hold slack allows.
 proc group_arrival {pins} {
   set total 0.0
   set count 0
@@ -384,30 +406,71 @@ proc group_arrival {pins} {
   return [expr {$total / max(1, $count)}]
 }
 
+proc worst_pin_slack {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc macro_target {pins latest} {
+  set macro [[lindex $pins 0] instance]
+  set clock_arrival [group_arrival $pins]
+  set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set input_setup [worst_pin_slack $inputs slack_max]
+  set input_hold [worst_pin_slack $inputs slack_min]
+  set output_setup [worst_pin_slack $outputs slack_max]
+  set shift [expr {($output_setup - $input_setup) / 2}]
+  if {$shift > 0} {
+    set shift [expr {min($shift, $input_hold - 0.05)}]
+  }
+  set target [expr {max($latest - 1.0, min($latest, $clock_arrival + $shift))}]
+  puts [format "clock: %s inputs %.3f setup %.3f hold, outputs %.3f setup, clock %.3f to %.3f ns" \
+    [get_full_name $macro] $input_setup $input_hold $output_setup $clock_arrival $target]
+  return $target
+}
+
 proc balance_groups {parasitics rounds} {
   set step 0.1
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics $parasitics
     sta::worst_slack_cmd max
     set arrivals {}
+    set macros {}
     foreach group $::groups {
       lassign $group net pins
       dict set arrivals $net [group_arrival $pins]
+      if {[[[sta::sta_to_db_inst [[lindex $pins 0] instance]] getMaster] isBlock]} {
+        dict set macros $net $pins
+      }
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-    puts [format "clock: balance on %s, round %d, group means %.3f to %.3f ns" \
-      [string trimleft $parasitics -] $round $earliest $latest]
-    if {$latest - $earliest < $step} {
+    set latest [tcl::mathfunc::max {*}[dict values [dict remove $arrivals {*}[dict keys $macros]]]]
+    set delays {}
+    dict for {net arrival} $arrivals {
+      set target $latest
+      if {[dict exists $macros $net]} {
+        set target [macro_target [dict get $macros $net] $latest]
+      }
+      dict set delays $net [expr {int(($target - $arrival) / $step)}]
+    }
+    set behind [tcl::mathfunc::max {*}[dict values $delays]]
+    puts [format "clock: balance on %s, round %d, group means %.3f to %.3f ns, %d steps behind" \
+      [string trimleft $parasitics -] $round [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $behind]
+    if {$behind < 1} {
       return
     }
     if {$parasitics eq "-global_routing"} {
       global_route -start_incremental
     }
-    dict for {net arrival} $arrivals {
+    dict for {net count} $delays {
       set driver [[[$::block findNet $net] getFirstOutput] getInst]
       lassign [pin_location [$driver findITerm A]] x y
-      for {set count 0} {$count < int(($latest - $arrival) / $step)} {incr count} {
+      for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$driver getName]/A] \
           -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
           -buffer_name core_clk_delay_[incr ::delay_count]
