@@ -28,7 +28,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   exec -ignorestderr env POSTROUTE_START=$best POSTROUTE_ROUND=$round \
     openroad -no_init -threads [ord::thread_count] -exit \
-    -log $::env(BLOCK_BUILD)/postroute_$round.log flow/lib/postroute_round.tcl > /dev/null
+    -log $::env(BLOCK_BUILD)/postroute_$round.log flow/lib/postroute_round.tcl >& $::env(BLOCK_BUILD)/postroute_$round.out
   set misses [read_misses postroute_$round]
   set kept [better_than $misses $best_misses]
   set line "round $round from $best: $misses, [expr {$kept ? "kept" : "not kept, its start stays"}]"

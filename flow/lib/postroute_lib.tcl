@@ -94,9 +94,10 @@ proc repair_extracted_capacitance {fraction} {
     set larger ""
     if {[regexp {^(.*_)(\d+)$} $master -> family size]} {
       foreach candidate {2 4 8 16} {
-        if {$candidate > $size && [[ord::get_db] findMaster $family$candidate] ne "NULL" \
-            && $family$candidate ni $::env(DONT_USE_CELLS)} {
-          set larger $family$candidate
+        set candidate_name $family$candidate
+        if {$candidate > $size && [[ord::get_db] findMaster $candidate_name] ne "NULL" \
+            && $candidate_name ni $::env(DONT_USE_CELLS)} {
+          set larger $candidate_name
           break
         }
       }
