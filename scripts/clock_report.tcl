@@ -121,6 +121,82 @@ foreach {clock sorted} $ends {
   }
 }
 
+# SRAM CLOCKS
+# Each SRAM's clock against the mean clock of the registers that capture its outputs, with the
+# worst slack at its inputs and outputs in this corner. The tree schedules the SRAMs early, so
+# the capture registers should be clocked later, and the inputs should keep the spare time.
+proc worst_slack {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+}
+
+# The registers reached from a macro's outputs through at most the given depth of logic.
+proc capture_registers {macro depth} {
+  set registers {}
+  set visited {}
+  set front [list $macro]
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {$load eq $iterm || [dict exists $visited $cell] || [[$cell getMaster] isBlock]} {
+            continue
+          }
+          dict set visited $cell 1
+          if {[[$cell getMaster] isSequential]} {
+            lappend registers $cell
+          } else {
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $registers
+}
+
+set core_latency [dict create {*}[lindex $ends 1]]
+puts [format "%-44s %8s %8s %8s %8s %8s %8s" sram clock_ns capture_ns ahead_ns in_setup in_hold out_setup]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  set name [get_full_name $cell]
+  if {![dict exists $core_latency $name/A_CLK]} {
+    fail "no core_clk arrival at $name/A_CLK"
+  }
+  set clock_latency [dict get $core_latency $name/A_CLK]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set captures {}
+  foreach register [capture_registers $inst 6] {
+    foreach clock_pin [get_pins -of_objects [get_cells [$register getName]] -filter is_clock] {
+      if {[dict exists $core_latency [get_full_name $clock_pin]]} {
+        lappend captures [dict get $core_latency [get_full_name $clock_pin]]
+      }
+    }
+  }
+  if {![llength $captures]} {
+    fail "no register captures the outputs of $name"
+  }
+  set capture [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+  puts [format "%-44s %8.3f %8.3f %8.3f %8s %8s %8s" $name $clock_latency $capture [expr {$capture - $clock_latency}] \
+    [worst_slack $inputs slack_max] [worst_slack $inputs slack_min] [worst_slack $outputs slack_max]]
+}
+
 # UTILIZATION
 # At the floorplan from the cell area that it stored, and now from the placed cells, fill
 # and antenna diodes aside.
