@@ -24,18 +24,20 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Capacitance is repaired first against the extracted wires and the Liberty limits that
-# sign-off holds, because repair_design judges a net by its own estimate and passed over
-# return bus nets that were 3% over on the extracted wires. Hold is repaired with 0.05 ns
-# in hand, because a net routed again reads a few tens of ps off its estimate. Setup is
-# repaired by sizing alone. Rebuffering here strung 25 rebuffer cells in a row on one path
-# (-1.48 ns at sign-off), and no buffer can be removed on the routed database, since the
-# incremental global router cannot merge the saved routes of two nets (GRT-0703).
+# Hold is repaired with 0.05 ns in hand, because a net routed again reads a few tens of ps
+# off its estimate. Setup is repaired by sizing alone. Rebuffering here strung 25 rebuffer
+# cells in a row on one path (-1.48 ns at sign-off), and no buffer can be removed on the
+# routed database, since the incremental global router cannot merge the saved routes of two
+# nets (GRT-0703). Capacitance is then repaired once more against the extracted wires and
+# the Liberty limits that sign-off holds, because repair_design judges a net by its own
+# estimate and passed over return bus nets that were 3% over on the extracted wires. That
+# step comes last, since its changes leave the parasitics in a state that the resizer
+# refuses (EST-0104).
 global_route -start_incremental
-repair_extracted_capacitance 0.9
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
+repair_extracted_capacitance 0.9
 join_fences $reach
 detailed_placement
 
