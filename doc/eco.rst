@@ -62,7 +62,15 @@ Each round does the following:
    in detail, and runs one round of antenna diodes,
 6. fills, connects the supplies and checks the grid and macros,
 7. writes ``roundN.odb``, ``roundN.def`` and ``roundN.v``, then extracts, and reports the
-   slack at both corners (``roundN_corners.rpt``) and the changes (``roundN_changes.rpt``).
+   slack at both corners (``roundN_corners.rpt``) and the changes (``roundN_changes.rpt``),
+8. is taken only if it ends better than it started: hold no worse at either corner, and a
+   better worst setup slack, or the same one with less total negative slack. A round that is
+   not taken has its database, views, parasitics and timing report replaced by its start's,
+   so the next round starts where it did, and its log and ``roundN_changes.rpt``
+   (``round_taken 0``) say so.
+
+On the rounds of run eco-2 the rule was seen to refuse round 3 (-0.437 ns against -0.394 ns at
+its start), which that run had taken.
 
 The extraction is the flow's: the kit's nominal rules, with the capacitance scaled by 1.12 for
 the slow corner and 0.88 for the fast one. The GDS is streamed from the DEF by the flow's own

@@ -273,6 +273,34 @@ nodes lie in the north center gap, at the corner of bank 5, where the output pac
 are packed. Both figures are estimates, since the activity is assumed. The sign-off ir check
 replaces them with the workload's.
 
+Clock tree
+----------
+
+``core_clk`` enters at the south edge in the center gap and is carried by a trunk of our own
+(``flow/samoa_roi/clock.tcl``): a one-dimensional H-tree of ``sg13g2_buf_16`` along the widest
+band of the channel that no macro crosses, with repeaters at most 400 um apart. The trunk ends in
+16 columns of about 305 um, and each column has a tap on either side of the trunk line, one
+beyond any macro that stands between the line and its registers, and one tap for each SRAM. A
+clock gate whose registers spread over more than a column gets a feed of its own from the center
+node. The tree builder then grows a subtree of ``buf_2`` to ``buf_8`` under each tap and gate, at
+most eight sinks to a buffer. ``reg_clk`` enters at the east end and stays there.
+
+The trunk's first split lies in the middle of the strip, where the writer, gather, filter and
+packer talk to each other. The registers within half a column of it form a center column of
+their own, fed from the center node through as many trunk buffers as a column node has, so the
+two halves of that logic share their clock down to the column node (design review, F2).
+
+Every tap or gate feed is timed by the mean late arrival at its registers, and early groups get
+``buf_2`` delay cells ahead of their tap until they lie within 0.1 ns of the latest group, first
+on the placement estimate and then on a global route. An SRAM's read is the longest path of its
+bank or table (5.36 ns of clock-to-output at the slow corner), while its inputs have time to
+spare, so each SRAM tap is scheduled on its own. Its target splits the difference between its
+worst input and worst output setup slack, no later than the registers' target, no more than
+1 ns ahead of it, and no later than its input hold allows (design review, F1). On the frozen
+RTL every SRAM's inputs had more setup slack than its outputs (2.2 to 4.3 ns against 1.4 to
+2.3 ns on the trial global route of the tree), so all fifteen SRAM taps sit at the 1 ns limit,
+about 2.06 ns against the registers' 3.06 ns, and the tree has 276 delay cells in all.
+
 Routing layers
 --------------
 
