@@ -4,7 +4,7 @@
 ECO_BUILD ?= build/$(BLOCK)_eco
 ECO_START ?= $(BLOCK_BUILD)/final.odb
 ECO_PERIOD := 8.5106
-ECO_ROUNDS := round1 round2 round3
+ECO_ROUNDS := round1
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 ECO_LIB := $(BACK_END_LIB) eco/lib.tcl
 ECO_RUN := BLOCK_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) CORE_PERIOD=$(ECO_PERIOD) $(OPENROAD)
@@ -22,10 +22,9 @@ $(ECO_BUILD)/start_cells.txt $(ECO_BUILD)/start_slow.spef $(ECO_BUILD)/start_fas
 	$(ECO_RUN) -log $(ECO_BUILD)/start.log eco/start.tcl
 
 # ROUNDS
-# Each round starts from the database and parasitics of the one before.
+# Each round starts from the database and parasitics of the one before. A round is written
+# from the paths of the database that it starts on, so a new start needs new rounds.
 ECO_INPUTS_round1 := $(ECO_START) $(ECO_BUILD)/start_cells.txt $(ECO_BUILD)/start_slow.spef $(ECO_BUILD)/start_fast.spef
-ECO_INPUTS_round2 := $(ECO_BUILD)/round1.odb $(ECO_BUILD)/start_cells.txt $(ECO_BUILD)/round1_slow.spef $(ECO_BUILD)/round1_fast.spef
-ECO_INPUTS_round3 := $(ECO_BUILD)/round2.odb $(ECO_BUILD)/start_cells.txt $(ECO_BUILD)/round2_slow.spef $(ECO_BUILD)/round2_fast.spef
 
 define eco_round
 $(ECO_BUILD)/$(1).odb $(ECO_BUILD)/$(1).def $(ECO_BUILD)/$(1).v $(ECO_BUILD)/$(1)_slow.spef $(ECO_BUILD)/$(1)_fast.spef &: \

@@ -130,54 +130,6 @@ proc net_record {} {
   return $nets
 }
 
-# WIRE BUFFERS
-# The resizer cannot rebuffer a net that carries extracted parasitics (RSZ-0075), and the
-# nets detoured round the pointer tables load their drivers with 300 to 400 fF. A gate on a
-# failing setup path that drives more than min_cap gets a buffer beside it, which takes over
-# the net's loads and wire, while the driver keeps a short new net. Buffers on such paths are
-# left to the resizer, which can size them in place. The timer keeps the extracted load on
-# the driver's pin until the round is extracted again, so the gain shows only after routing.
-proc buffer_long_nets {buffer min_cap} {
-  sta::redirect_string_begin
-  report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max 0 -fields {cap fanout} -digits 3
-  set report [sta::redirect_string_end]
-
-  set block [ord::get_db_block]
-  set drivers {}
-  foreach line [split $report \n] {
-    if {![regexp {^\s*\d+\s+([0-9.]+)\s+\S+\s+\S+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)\s*$} $line -> cap name pin master]} {
-      continue
-    }
-    if {$cap < $min_cap || [string match sg13g2_buf_* $master]} {
-      continue
-    }
-    dict set drivers $name/$pin $cap
-  }
-
-  # The timer prints names without the database's escapes on brackets.
-  set count 0
-  set scale [$block getDbUnitsPerMicron]
-  dict for {driver cap} $drivers {
-    regexp {^(.*)/([^/]+)$} $driver -> name pin
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $name in the database"
-    }
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name eco_wire_ -net_name eco_wire_net_ \
-      -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
-    puts [format "eco: %s drives %.0f fF, buffered" $driver [expr {1000 * $cap}]]
-    incr count
-  }
-  puts "eco: $count wire buffers"
-}
-
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their master and place are locked while the detailed placer runs, so that
 # only new and resized cells move. Only new cells join a bank fence. A cell of the start that

@@ -1,3 +1,15 @@
+# ROUND 1: THE OUTPUT PACKER'S SELECT FANOUT
+# The 113 MHz database of make signoff (run signoff-3) starts at -0.319 ns and -6.2 ns of TNS at
+# 8.5106 ns, on 43 endpoints, every one u_output_packer.queue[0] or queue[1]. Each path leaves a
+# slot register (second_slot or read_slot), whose select fans out to the compaction muxes of a
+# whole queue row through chains of sg13g2_buf_1 that the placement repair built for the fanout
+# limit of 8 (fanout3135, fanout586 and their neighbours). A buf_1 on 150 to 210 fF takes 0.9 to
+# 1.1 ns. Sizing those buffers up is enough: a buf_2 halves that delay, the cells keep their
+# places and pins, and no net is routed again but the resized cells' own. Buffering is left out,
+# since the resizer cannot rebuffer a net with extracted parasitics (RSZ-0075). The round leaves
+# the table reads, which meet the period by 0.2 ns or more because the SRAM taps are clocked
+# 1 ns early, and any hold endpoint that the sizing moves is repaired with a delay cell.
+
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/netlist.tcl
