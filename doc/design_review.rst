@@ -143,19 +143,24 @@ Found on the revised floorplan
        the 162 fF net has no larger size, and the other cells were already sized. The clock
        balancing causes it, because it pulls every group, a one-SRAM tap too, up to the latest
        group, while the read path and the SRAM input hold both want the SRAM clocked early.
-     - Open. Macro taps leave the balancing and are set at least 0.5 ns before the registers
-       that capture their outputs, since the request and write paths into the tables have over
-       4 ns of slack to give. Each table output is buffered at its pin and the three tables are
-       merged at the gather.
-     - signoff-2 (runs/route-second.rst), and the next whole run
+     - Each SRAM tap is scheduled on its own, at a target that splits the difference between
+       its input and output setup slack, at most 1 ns ahead of the registers and no later than
+       its input hold allows. Each table output is buffered at its pin and its merge gate is
+       placed at its loads. In run signoff-3 the SRAMs are clocked 0.64 to 0.96 ns before their
+       capture registers at the slow corner, table 0's read has +1.47 ns, and the SRAM inputs
+       keep +2.52 ns of setup and +0.10 ns of hold or more at both corners.
+     - signoff-2 (runs/route-second.rst), signoff-3 and signoff-4 (runs/route-third.rst),
+       ``make clock-report``
    * - F2 (minor)
      - The trunk's first split lies in the middle of the center gap, where the hit inputs, the
        writer and the gather are placed. Registers on the two sides share one trunk stage and
        then have at least 2.2 ns of latency each of their own, so the 5% derate charges about
        0.22 ns to every path across the middle against about 0.05 ns under one tap.
-     - Open. The middle of the strip gets a column of its own, fed from the center node, with
-       the two side trunks balanced to it.
-     - the next whole run
+     - The registers within half a column of the first split form a center column, fed from
+       the center node through as many trunk buffers as a column node has. On the 450 worst
+       setup paths across the middle the derate paid after the reconvergence credit fell from
+       a mean of 0.118 ns to 0.068 ns, and the paths paying over 0.1 ns from 184 to 75.
+     - signoff-3 (runs/route-third.rst, Derate across the middle)
 
 Minor
 -----
