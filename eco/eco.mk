@@ -58,7 +58,12 @@ eco-signoff: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
 	  -D eco_build=$(ECO_BUILD) --out build/signoff/$(BLOCK)_eco
 
 # OWN CHECKS OF THE REVISION
-.PHONY: scan-shift-eco clock-report-eco
+.PHONY: scan-shift-eco xcheck-eco clock-report-eco
+
+# The four-state reset run on the revision's netlist. It failed, as it must, on a copy whose
+# evt_valid flip-flop had its reset tied off and its D pin on its own Q.
+xcheck-eco: $(ECO_BUILD)/final.v
+	XCHECK_NETLIST=$< XCHECK_DIR=build/xcheck_eco bash scripts/xcheck.sh
 
 scan-shift-eco: $(ECO_BUILD)/final.v
 	SCAN_SHIFT_DIR=build/scan_shift_eco bash scripts/scan_shift.sh $<

@@ -2,9 +2,10 @@
 set -euo pipefail
 
 # An optional argument names another tree of the same layout to check, such as a modified copy.
+# XCHECK_NETLIST names a gate-level netlist to check instead of the RTL.
 repo=$(cd "$(dirname "$0")/.." && pwd)
 root=$(cd "${1:-$repo}" && pwd)
-out=$repo/build/xcheck
+out=$repo/${XCHECK_DIR:-build/xcheck}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -14,9 +15,13 @@ rtl=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("des
 
 # The bench comes first so that its timescale also covers the RTL files.
 sources=("$repo/tests/xcheck_tb.sv")
-while read -r file; do
-  sources+=("$root/$file")
-done <<< "$rtl"
+if [ -n "${XCHECK_NETLIST:-}" ]; then
+  sources+=("$XCHECK_NETLIST")
+else
+  while read -r file; do
+    sources+=("$root/$file")
+  done <<< "$rtl"
+fi
 sources+=(
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
@@ -25,7 +30,11 @@ sources+=(
   "$cells/sg13g2_stdcell.v"
 )
 
-if ! iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" "${sources[@]}" > "$out/build.log" 2>&1; then
+defines=(-DFUNCTIONAL)
+if [ -n "${XCHECK_NETLIST:-}" ]; then
+  defines+=(-DXCHECK_NETLIST)
+fi
+if ! iverilog -g2012 "${defines[@]}" -s xcheck_tb -o "$out/xcheck.vvp" "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -v "sorry: ifnone with an edge-sensitive path" "$out/build.log" | head -40
   echo "xcheck: build failed, see $out/build.log"
   exit 1

@@ -65,6 +65,14 @@ module xcheck_tb;
   // Outputs are sampled in the middle of every cycle of their own clock once the reset pins rise.
   // The reduction XOR is unknown when any bit is X or Z. Icarus 13 gets $isunknown wrong on wide
   // concatenations, so it is not used here.
+  // In a netlist the scan outputs come from the last flop of each chain, which may have no
+  // reset, and they carry data only in shift mode, so a netlist run leaves them out.
+`ifdef XCHECK_NETLIST
+  wire [8:0] scan_checked = 9'b0;
+`else
+  wire [8:0] scan_checked = scan_out;
+`endif
+
   logic checking = 1'b0;
   int   core_cycles = 0;
   int   reg_cycles = 0;
@@ -73,11 +81,11 @@ module xcheck_tb;
   always @(negedge clk) begin
     if (checking) begin
       core_cycles++;
-      if ((^{evt_valid, evt_last, scan_out[7:0]}) === 1'bx) begin
+      if ((^{evt_valid, evt_last, scan_checked[7:0]}) === 1'bx) begin
         unknowns++;
         if (unknowns <= 20) begin
           $display("unknown at %0.3f ns: evt_valid %b evt_last %b scan_out[7:0] %b", $realtime, evt_valid,
-                   evt_last, scan_out[7:0]);
+                   evt_last, scan_checked[7:0]);
         end
       end
     end
@@ -86,10 +94,10 @@ module xcheck_tb;
   always @(negedge reg_clk) begin
     if (checking) begin
       reg_cycles++;
-      if ((^{reg_ack, scan_out[8]}) === 1'bx) begin
+      if ((^{reg_ack, scan_checked[8]}) === 1'bx) begin
         unknowns++;
         if (unknowns <= 20) begin
-          $display("unknown at %0.3f ns: reg_ack %b scan_out[8] %b", $realtime, reg_ack, scan_out[8]);
+          $display("unknown at %0.3f ns: reg_ack %b scan_out[8] %b", $realtime, reg_ack, scan_checked[8]);
         end
       end
     end
