@@ -138,17 +138,30 @@ proc net_record {} {
 proc place_changed {before} {
   set block [ord::get_db_block]
   set ungrouped {}
+  set origins {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] eq "NULL"} {
       dict set ungrouped $inst 1
     }
+    dict set origins $inst [$inst getOrigin]
   }
+  # join_fences also draws its members inside their fence, so a cell of the start that it
+  # moved goes back to where it was.
   join_fences [expr {20 * [$block getDbUnitsPerMicron]}]
+  set restored 0
   foreach inst [$block getInsts] {
-    if {[dict exists $ungrouped $inst] && [$inst getGroup] ne "NULL" && [dict exists $before [$inst getName]]} {
+    if {![dict exists $before [$inst getName]]} {
+      continue
+    }
+    if {[dict exists $ungrouped $inst] && [$inst getGroup] ne "NULL"} {
       [$inst getGroup] removeInst $inst
     }
+    if {[dict exists $origins $inst] && [$inst getOrigin] ne [dict get $origins $inst]} {
+      $inst setOrigin {*}[dict get $origins $inst]
+      incr restored
+    }
   }
+  puts "eco: $restored cells of the start put back after the fence step"
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
