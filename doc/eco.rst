@@ -4,10 +4,12 @@ Samoa-ROI 117.5 MHz revision
 The 117.5 MHz revision is the routed 113 MHz layout taken to 8.5106 ns by timing ECO.
 Function, RTL, macros, pins and the power grid stay as they are. The 113 MHz flow is left
 untouched, so ``make`` still rebuilds its database, and the ECO runs as a sequence of rounds
-on that database, each a script of its own in ``eco/`` with its own stage database. The
-revision is not closed. On the database of the second routed pass the rounds end at -0.456 ns,
-on the read path of pointer table 0, which no round can mend while the clock tree stays as it
-is (design review, F1).
+on that database, each a script of its own in ``eco/`` with its own stage database.
+
+The netlist is frozen from commit d526ec0: ``make signoff`` in a clean clone of that commit
+(run signoff-4, runs/route-third.rst) built the 113 MHz database that the rounds start from.
+Each round is written from the paths of the database that it starts on, so a new start needs
+new rounds. On that database one round meets 8.5106 ns.
 
 What may change
 ---------------
@@ -43,7 +45,7 @@ database from ``ECO_START`` (``build/samoa_roi/final.odb``) and writes to ``ECO_
      - Result
    * - ``make eco-start``
      - the start's cell list and its slow and fast SPEF, with its timing at 8.5106 ns
-   * - ``make eco-round1`` to ``make eco-round3``
+   * - ``make eco-round1``
      - that round's database, DEF, netlist, SPEF, GDS and reports
    * - ``make eco``
      - ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``, copied from the last round
@@ -82,6 +84,21 @@ The diodes are counted as added cells by the round's own report, which sign-off 
 
 Rounds
 ------
+
+**Round 1 on the frozen netlist** (``eco/round1.tcl``). The 113 MHz database of run
+signoff-3, which run signoff-4 builds again, starts at -0.319 ns and -6.2 ns of TNS at
+8.5106 ns, on 43 endpoints, every one in ``u_output_packer.queue[0]`` or ``queue[1]``. Each path
+leaves a slot register (``second_slot`` or ``read_slot``), whose select fans out to the
+compaction muxes of a queue row through chains of ``sg13g2_buf_1`` that the placement repair
+built for the fanout limit of 8. A ``buf_1`` on 150 to 210 fF takes 0.9 to 1.1 ns. The round
+runs ``repair_design``, setup repair by sizing and hold repair, as before. It sized six of those
+buffers to ``buf_2`` and one ``nor2_1`` to ``nor2_2``, and added one hold delay cell, which
+touched 15 instances (0.03%) and took the slack to +0.055 ns in its own extraction. The table
+reads, which the earlier rounds could not mend, now meet the period, because the 113 MHz tree
+clocks the SRAMs 1 ns early (design review, F1).
+
+The account below is of earlier databases and of rounds 2 and 3, which were written for their
+detoured nets and removed in commit d526ec0. It is kept for the record.
 
 The rounds were first written and judged on the 113 MHz database of commit 7773bc7, whose
 worst paths ran through nets detoured round the pointer tables. The account below is of that

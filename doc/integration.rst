@@ -8,27 +8,42 @@ connect, time and power it.
 Placement and pins
 ------------------
 
+The die is 4,957.92 by 1,058.40 um (5.247 mm2), with the core 3.84 um inside it on the west and
+east sides and 3.78 um on the south and north. Both revisions have the same outline, pins and
+grid, since the ECO changes neither.
+
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
+     - Pins
+     - Layer
      - Neighbour
    * - ``clk``, ``rst_n``, ``hit0_*`` to ``hit3_*``
-     - south, center gap
+     - south, center gap (x = 2,418 to 2,542 um)
+     - 134
+     - Metal2
      - link receivers
    * - ``evt_*``
-     - north, center gap
+     - north, center gap (x = 2,459 to 2,509 um)
+     - 67
+     - Metal2
      - event builder
    * - ``trg_*``
-     - west
+     - west, middle of the height
+     - 38
+     - Metal3
      - trigger interface, across the die
    * - ``reg_*``, ``test_mode``, ``scan_*``
      - east
+     - 97
+     - Metal3
      - slow control and test controller
 
-Signal pins are on Metal2 and Metal3. The block routes signals on Metal1 to Metal5 and keeps its
-grid on Metal5 and TopMetal1. TopMetal2 above the block belongs to the chip.
+The block routes signals on Metal1 to Metal5 and keeps its grid on Metal5 and TopMetal1.
+TopMetal2 above the block belongs to the chip. The abstract obstructs Metal1 to TopMetal1 over
+the whole block, so nothing of the chip's may be routed through it below TopMetal2.
 
 Timing budgets
 --------------
@@ -62,6 +77,36 @@ clock arrival at its port registers. The chip must leave the rest to the block.
      - input and output 40%
 
 Every other port is driven by a ``sg13g2_buf_4`` and loads 10 fF in the block's constraints.
+The budgets are the same in mode ``shift``, where both clocks run at 40 ns, and in the 117.5 MHz
+revision, where they are shares of 8.5106 ns.
+
+``core_clk`` enters at ``clk`` on the south edge in the center gap and ``reg_clk`` at ``reg_clk``
+on the east edge. Each drives the block's own tree. The mean insertion delay of the registers in
+run signoff-4 (sign-off's figures, mode func) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to the registers, ns
+     - ``clk`` to the SRAMs, ns
+     - ``reg_clk``, ns
+   * - slow
+     - 2.80 (2.52 to 2.89)
+     - 1.76 to 2.07
+     - 0.52
+   * - typ
+     - 1.77
+     -
+     - 0.32
+   * - fast
+     - 1.20 (1.14 to 1.30)
+     - 0.83 to 1.01
+     - 0.21
+
+The ranges are from ``make clock-report`` on the same database. The SRAMs are clocked early on
+purpose, about 1 ns ahead at the slow corner (doc/floorplan.rst, Clock tree).
+
 
 Resets and the event builder
 ----------------------------
@@ -75,15 +120,32 @@ triggers, which are counted in TRIGGERS_REFUSED.
 Power
 -----
 
-VDD and VSS enter on TopMetal1 straps at the block's edges. The static IR drop limit of 3% per
-rail is the block's share. The chip's own grid above must keep its share separately, since the
-drops add.
+VDD and VSS enter on the block's TopMetal1 straps, 2.2 um wide, one of each net every 75.6 um
+across the whole height, which are the supply pins of the abstract (69 shapes of VDD and 66 of
+VSS). The chip joins them from TopMetal2. The block's grid is Metal1 followpins, Metal5 straps
+over the SRAMs and the TopMetal1 straps (doc/floorplan.rst, Power grid). The static IR drop
+limit of 3% per rail is the block's share. The chip's own grid above must keep its share
+separately, since the drops add. Sign-off read 0.15% (1.8 mV) on the block at 68.0 mW of the
+workload at the typical corner (signoff-4).
+
+Keep-outs
+---------
+
+- TopMetal2 over the block is the chip's, for routing and its grid, with 5 um between lines
+  wider than 5 um that run side by side for over 50 um (TM2.bR).
+- The strip of 0.63 um inside the south and north edges carries the grid's straps and via
+  stacks on Metal1 to TopMetal1, and must stay clear of the chip's wires on those layers.
+- No cell of the chip may stand inside the outline. The block's own halo of 2.5 um round each
+  SRAM keeps its NWell clear (NW.b1) inside the block.
 
 Hand-off views
 --------------
 
 Each revision of the block is handed off as its routed database (``final.odb``) and the views
-written from it. ``make views`` writes them into ``views/`` inside the revision's build folder
+written from it: the 113 MHz revision from ``build/samoa_roi`` and the 117.5 MHz revision from
+``build/samoa_roi_eco``, both made by one ``make signoff`` (run signoff-4, commit d526ec0). The
+two differ in the ECO round's cells, so the netlist, SPEF, Liberty models and SDC of one must
+never be used with the other's GDS. ``make views`` writes them into ``views/`` inside the revision's build folder
 and reads each one back in a fresh session, so a missing, empty or unreadable view fails the
 target. The 113 MHz layout is built in ``build/samoa_roi``, and the 117.5 MHz ECO revision in a
 build folder of its own:
@@ -105,7 +167,7 @@ about three minutes on two threads.
    * - ``samoa_roi.gds``
      - layout, a copy of ``final.gds``
    * - ``samoa_roi.lef``
-     - abstract of 4950.24 by 1043.28 um with 336 signal pins, VDD and VSS on the TopMetal1
+     - abstract of 4957.92 by 1058.40 um with 336 signal pins, VDD and VSS on the TopMetal1
        straps, and Metal1 to TopMetal1 obstructed over the whole block
    * - ``samoa_roi_slow.lib``, ``samoa_roi_typ.lib``, ``samoa_roi_fast.lib``
      - timing model of mode ``func`` at each corner
@@ -160,23 +222,7 @@ are not in the models either, and the chip applies its own.
 The models count from the ``clk`` and ``reg_clk`` pins with the block's clock tree inside. The
 chip's tree must be balanced against these insertion delays, and the chip must be timed with
 propagated clocks, since with an ideal clock OpenSTA takes the insertion delay off the
-clock-to-output arcs. Figures of the same run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``clk`` insertion, ns
-     - ``reg_clk`` insertion, ns
-   * - slow
-     - 2.213 to 3.909
-     - 0.446 to 0.479
-   * - typ
-     - 1.388 to 2.540
-     - 0.286 to 0.305
-   * - fast
-     - 0.925 to 1.764
-     - 0.193 to 0.205
+clock-to-output arcs. The insertion delays are those of Timing budgets above.
 
 The models hold mode ``func``, with ``scan_en`` and ``test_mode`` at 0, so they carry no shift
 paths. They do not depend on the period: written for 8.8496 ns and for 8.5106 ns from one

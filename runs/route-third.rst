@@ -170,3 +170,77 @@ derate that each pays on its clock paths after the reconvergence credit:
 
 The worst setup path across the middle pays 0.04 to 0.05 ns in both, because it lies under the
 output packer's clock gate, which has a feed of its own.
+
+Sign-off of the 113 MHz layout
+------------------------------
+
+``make signoff FLOW_CPUS=0-7 SIGNOFF_FLAGS=--record`` from an empty build folder in a clean
+clone of commit d526ec0, with an empty HOME (run signoff-4). The flow's databases and reports
+are the same as signoff-3's stage by stage. The tool's lines:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 136 s
+    PASS  electrical   19 of 19 items passed, 137 s
+    PASS  slack        39 of 39 items passed, 141 s
+    PASS  clocks       16 of 16 items passed, 213 s
+    PASS  routing      6 of 6 items passed, 456 s
+    PASS  ir           2 of 2 items passed, 516 s
+    PASS  lvs          11 of 11 items passed, 760 s
+    PASS  drc          3 of 3 items passed, 3660 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS samoa_roi: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  xcheck
+    PASS  scan-shift
+    PASS  check-floorplan
+    PASS  clock-report
+
+The lock check is not applicable in a clone, which has no lock folder beside it. The main
+figures, against signoff-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2
+     - signoff-4
+   * - setup, func, slow corner
+     - -0.021 ns (1 endpoint)
+     - +0.020 ns
+   * - setup, shift, slow corner
+     -
+     - +14.720 ns
+   * - hold, fast corner
+     - +0.026 ns
+     - +0.046 ns
+   * - hold, slow corner
+     - +0.169 ns
+     - +0.116 ns
+   * - capacitance and slew misses
+     - 3
+     - 0
+   * - antenna nets
+     - 2
+     - 0
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+   * - clock skew, port skew
+     - 0.49 ns, 0.30 ns
+     - 0.40 ns, 0.12 ns
+   * - clock slew at the typical corner
+     -
+     - 69 ps
+   * - placed cells, cell area
+     - 48,643, 901,686 um2
+     - 48,083, 897,772 um2
+   * - wire, vias
+     - 4.99 m
+     - 4.82 m, 366,930
+   * - power on the workload, IR drop
+     - 68.2 mW, 0.15%
+     - 68.0 mW, 0.15% (1.8 mV)
+
+Hold at the slow corner fell because the SRAMs now take their clock 1 ns early, which moves
+their input hold (+0.31 ns or more at the slow corner in the clock report). Global routing had
+no overflow, and the detailed route no violation.

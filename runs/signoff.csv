@@ -1,19 +1,19 @@
 name,figure,value
 samoa_roi,bench_event_cycles,2067
 samoa_roi,bench_read_latency_cycles,7
-samoa_roi,cell_area_um2,901686
+samoa_roi,cell_area_um2,897772
 samoa_roi,core_area_um2,5.20191e+06
 samoa_roi,die_area_um2,5.24746e+06
-samoa_roi,excepted_endpoints,3686
+samoa_roi,excepted_endpoints,3688
 samoa_roi,exceptions,14
-samoa_roi,hold_slack_ns,0.025507
+samoa_roi,hold_slack_ns,0.046038
 samoa_roi,max_delays_ns,146.549
 samoa_roi,period_ns,8.8496
-samoa_roi,power_mw,68.2368
-samoa_roi,setup_slack_ns,-0.021032
+samoa_roi,power_mw,68.0463
+samoa_roi,setup_slack_ns,0.019639
 samoa_roi,synth_cells,42056
-samoa_roi,timed_endpoints,36148
-samoa_roi,wire_length_um,4.98937e+06
+samoa_roi,timed_endpoints,36149
+samoa_roi,wire_length_um,4.8199e+06
 samoa_roi_eco,bench_event_cycles,2067
 samoa_roi_eco,bench_read_latency_cycles,7
 samoa_roi_eco,cell_area_um2,901900
