@@ -9,7 +9,8 @@ on that database, each a script of its own in ``eco/`` with its own stage databa
 The netlist is frozen from commit d526ec0: ``make signoff`` in a clean clone of that commit
 (run signoff-4, runs/route-third.rst) built the 113 MHz database that the rounds start from.
 Each round is written from the paths of the database that it starts on, so a new start needs
-new rounds. On that database one round meets 8.5106 ns.
+new rounds. On that database one round meets 8.5106 ns, and the revision is signed off (run
+eco-5, SIGNOFF PASS for ``signoff/samoa_roi_eco.toml``).
 
 What may change
 ---------------
@@ -93,9 +94,37 @@ compaction muxes of a queue row through chains of ``sg13g2_buf_1`` that the plac
 built for the fanout limit of 8. A ``buf_1`` on 150 to 210 fF takes 0.9 to 1.1 ns. The round
 runs ``repair_design``, setup repair by sizing and hold repair, as before. It sized six of those
 buffers to ``buf_2`` and one ``nor2_1`` to ``nor2_2``, and added one hold delay cell, which
-touched 15 instances (0.03%) and took the slack to +0.055 ns in its own extraction. The table
+touched 13 instances (0.03%) and took the slack to +0.055 ns in its own extraction. The table
 reads, which the earlier rounds could not mend, now meet the period, because the 113 MHz tree
 clocks the SRAMs 1 ns early (design review, F1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup, slow
+     - TNS, slow
+     - Hold, slow
+     - Hold, fast
+     - Touched
+   * - start, signoff-4 ``final.odb``
+     - -0.319
+     - -6.2
+     - +0.116
+     - +0.027
+     - 0
+   * - ``round1.odb``, taken
+     - +0.055
+     - 0.0
+     - +0.116
+     - +0.047
+     - 13 (0.03%)
+
+In run signoff-4 the round's first version let ``join_fences``, which now also draws a fence's
+members inside it, move two clock delay cells beside bank fronts by one row before they left the
+fence again, and the revision's sign-off (eco-4) failed on the frozen clock tree for those two
+cells alone. The round now puts every start cell that the fence step moved back in its place
+(four in this round), and was run again with its sign-off on the same 113 MHz database (eco-5).
 
 The account below is of earlier databases and of rounds 2 and 3, which were written for their
 detoured nets and removed in commit d526ec0. It is kept for the record.
@@ -271,10 +300,9 @@ counted 47 clock tree changes. The rounds now leave the start's cells out of the
 Open items
 ----------
 
-- Setup at 8.5106 ns misses on the reads of pointer table 0 (-0.437 ns on 8 endpoints in run
-  eco-2, runs/route-second.rst). The cure is a table clock that runs early in the 113 MHz tree,
-  and buffers at the table outputs (design review, F1).
-- The last round is taken even when an earlier one was better (round 1 and 2 read -0.394 ns,
-  round 3 -0.437 ns).
-- The three capacitance pins and the tie net's antenna of the 113 MHz layout are carried over.
-  The rounds repair setup and hold, and only round 1 runs ``repair_design``.
+- The earlier open items of this revision are closed on the frozen netlist: the table reads
+  meet the period, the last round is taken only when it is better than its start, and the
+  capacitance pins and the tie net's antenna are gone from the 113 MHz layout.
+- The ECO rounds are not run from an empty build folder as part of one ``make signoff`` with
+  their fix in place: eco-5 ran ``make eco`` and ``make eco-signoff`` in the clone of run
+  signoff-4 after the fix was pulled in.

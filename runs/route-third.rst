@@ -244,3 +244,69 @@ figures, against signoff-2:
 Hold at the slow corner fell because the SRAMs now take their clock 1 ns early, which moves
 their input hold (+0.31 ns or more at the slow corner in the clock report). Global routing had
 no overflow, and the detailed route no violation.
+
+The 117.5 MHz revision
+----------------------
+
+In run signoff-4 ``make signoff`` ran the one ECO round on the new database side by side with
+the 113 MHz sign-off. The round met 8.5106 ns in its own extraction (+0.055 ns), but the
+revision's sign-off (eco-4) failed on one item:
+
+::
+
+    FAIL  frozen       4 of 5 items passed, 215 s
+            fail clock_tree: 2 changes: core_clk_delay_1427436 (was sg13g2_buf_2 on core_clk_delay_1417435.X at 4781.76 241.92 MX,
+            is sg13g2_buf_2 on core_clk_delay_1417435.X at 4781.76 238.14 R0), core_clk_delay_287322 (...)
+
+``join_fences`` had drawn two clock delay cells beside bank fronts into their fence, one row
+down, before the round took them out of the fence again. The round now puts back every start
+cell that the fence step moved (commit 2905851). Run eco-5 is ``make eco``, ``make eco-signoff
+SIGNOFF_FLAGS=--record``, the revision's own checks and its views, in the clone of signoff-4
+after that commit was pulled in, so on the same 113 MHz database. Figures of its sign-off at
+8.5106 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-2
+     - eco-5
+   * - setup, func, slow corner
+     - -0.437 ns (8 endpoints)
+     - +0.055 ns
+   * - hold, fast and slow corner
+     - +0.026 ns, +0.167 ns
+     - +0.047 ns, +0.116 ns
+   * - cells added, resized, moved
+     -
+     - 1, 7, 5
+   * - touched fraction
+     - 0.08%
+     - 0.03%
+   * - placed cells, cell area
+     - 48,654, 901,900 um2
+     - 48,084, 897,803 um2
+   * - power on the workload at 8.5106 ns, IR drop
+     -
+     - 69.9 mW, 0.16% (1.9 mV)
+
+The tool's lines of eco-5:
+
+::
+
+    PASS  slack        39 of 39 items passed, 146 s
+    PASS  frozen       5 of 5 items passed, 236 s
+    PASS  lvs          11 of 11 items passed, 842 s
+    PASS  drc          3 of 3 items passed, 3744 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS samoa_roi_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    PASS  scan-shift-eco
+    PASS  xcheck-eco
+
+Release runs, ``signoff run --release`` in the same clone on the same databases: the 113 MHz
+configuration read SIGNOFF PASS with 29 passed (its record check compared 17 figures with
+runs/signoff.csv, and its DRC ran without the kit's extra rules, which a release of over 10,000
+cells leaves out). A first release run of the revision, before eco-5 had recorded its figures,
+passed every item but the record, where the touched fraction (0.00027) differed from eco-4's
+(0.00031).

@@ -244,7 +244,7 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - route-third
    * - eco-4
      - 117.5 MHz ECO on signoff-4, one round
-     - ECO round and the revision's sign-off
+     - ECO round and the revision's sign-off, frozen clock tree failed
      - +0.055
      - 0.0
      - +0.047
@@ -252,6 +252,17 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 0
      - 48,084
      -
+     - route-third
+   * - eco-5
+     - 117.5 MHz ECO on signoff-4, round mended
+     - ECO round and the revision's sign-off
+     - +0.055
+     - 0.0
+     - +0.047
+     -
+     - 0
+     - 48,084
+     - 897,803
      - route-third
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the

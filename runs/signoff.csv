@@ -16,17 +16,17 @@ samoa_roi,timed_endpoints,36149
 samoa_roi,wire_length_um,4.8199e+06
 samoa_roi_eco,bench_event_cycles,2067
 samoa_roi_eco,bench_read_latency_cycles,7
-samoa_roi_eco,cell_area_um2,901900
+samoa_roi_eco,cell_area_um2,897803
 samoa_roi_eco,core_area_um2,5.20191e+06
 samoa_roi_eco,die_area_um2,5.24746e+06
-samoa_roi_eco,excepted_endpoints,3686
+samoa_roi_eco,excepted_endpoints,3688
 samoa_roi_eco,exceptions,14
-samoa_roi_eco,hold_slack_ns,0.025589
+samoa_roi_eco,hold_slack_ns,0.047288
 samoa_roi_eco,max_delays_ns,145.532
 samoa_roi_eco,period_ns,8.5106
-samoa_roi_eco,power_mw,70.0477
-samoa_roi_eco,setup_slack_ns,-0.43667
+samoa_roi_eco,power_mw,69.8504
+samoa_roi_eco,setup_slack_ns,0.054757
 samoa_roi_eco,synth_cells,42056
-samoa_roi_eco,timed_endpoints,36148
-samoa_roi_eco,touched_fraction,0.000760472
-samoa_roi_eco,wire_length_um,4.98935e+06
+samoa_roi_eco,timed_endpoints,36149
+samoa_roi_eco,touched_fraction,0.00027036
+samoa_roi_eco,wire_length_um,4.81997e+06

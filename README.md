@@ -15,32 +15,51 @@ the three pointer tables in one row across the channel, split by the center gap.
 
 ## Status
 
-The RTL is frozen from commit b723405 (doc/spec.rst, RTL freeze). The netlist is frozen from
-commit d526ec0: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a clean
-clone of that commit (run signoff-4) built the 113 MHz database that the 117.5 MHz ECO starts
-from (doc/eco.rst). That run signed off the 113 MHz design: SIGNOFF PASS for samoa_roi in both
-modes at every corner, with the project's own checks passing. The 117.5 MHz revision is not
-signed off yet: in the same run its sign-off (eco-4) failed only on the frozen clock tree,
-because the ECO's fence step had moved two clock delay cells by one row. That step is mended
-(commit 2905851), and the revision's sign-off runs again on the same 113 MHz database.
+Release 1.0 is the commit that carries this README. Its figures come from one
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone of commit
+d526ec0 (run signoff-4), which differs from the release only in the ECO round's fence fix
+(commit 2905851), the netlist run of the four-state check, and documents, with the ECO round run
+again on the same database after that fix (run eco-5). Both revisions are signed off:
 
-| Target | Limit | Measured | Run |
+- 113 MHz, `signoff/samoa_roi.toml`: SIGNOFF PASS in both modes at every corner (signoff-4),
+  and SIGNOFF PASS with `--release` on the same database. The project's own checks pass
+  (`xcheck`, `scan-shift`, `check-floorplan`, `clock-report`).
+- 117.5 MHz, `signoff/samoa_roi_eco.toml`: SIGNOFF PASS (eco-5), with its own checks passing
+  (`scan-shift-eco`, `xcheck-eco`, `clock-report-eco`). Its release run on the same database
+  had not ended when this was written (runs/route-third.rst).
+
+The RTL is frozen from commit b723405 (doc/spec.rst, RTL freeze), and the netlist from commit
+d526ec0, whose `make signoff` built the 113 MHz database that the ECO starts from (doc/eco.rst).
+
+| Target | Limit | 113 MHz (signoff-4) | 117.5 MHz (eco-5) |
 |---|---|---|---|
-| Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | signoff-4, bench `workload` |
-| Read latency without contention | at most 8 cycles | 7 cycles | signoff-4, bench `workload` |
-| Setup, 113 MHz, slow corner | WNS 0 or better | +0.020 ns | signoff-4 |
-| Setup, 117.5 MHz, slow corner | WNS 0 or better | +0.055 ns in the round's own extraction | eco-4, round 1 |
-| Hold, both corners | 0 or better | +0.046 ns (fast corner), +0.116 ns (slow) | signoff-4 |
-| Static IR drop | 3% per rail | 0.15% (1.8 mV) at 68.0 mW on the workload (typical corner) | signoff-4 |
-| Cells | 31,000 planned | 33,741 logic cells at synthesis (+8.8%), 48,083 placed | signoff-4 |
-| ECO instances touched | at most 4% | 0.03% (15 instances) | eco-4, round 1 |
-| Outline | die at most 5,250,000 um2 | 4,957.92 by 1,058.40 um, 5,247,463 um2 | signoff-4 |
+| Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | 2,067 cycles (bench, RTL) |
+| Read latency without contention | at most 8 cycles | 7 cycles | 7 cycles (bench, RTL) |
+| Setup, slow corner, with OCV | WNS 0 or better | +0.020 ns at 8.8496 ns | +0.055 ns at 8.5106 ns |
+| Hold, both corners | 0 or better | +0.046 ns fast, +0.116 ns slow | +0.047 ns fast, +0.116 ns slow |
+| Static IR drop | 3% per rail | 0.15% (1.8 mV), 68.0 mW | 0.16% (1.9 mV), 69.9 mW |
+| ECO instances touched | at most 4% | | 0.03% (13 of 48,084) |
+| Outline | die at most 5,250,000 um2 | 4,957.92 by 1,058.40 um, 5,247,463 um2 | the same |
+| Cells | 31,000 planned | 33,741 logic cells at synthesis (+8.8%), 48,083 placed | 48,084 placed |
 
-signoff-4 is `signoff run signoff/samoa_roi.toml --record` inside that `make signoff`, on the
-layout built in the same run (runs/route-third.rst). eco-4 is `signoff run
-signoff/samoa_roi_eco.toml --record` on the revision that the same run built with its one ECO
-round. Routing, DRC and LVS are clean in both, and the flow takes 43 minutes from an empty build
-folder to GDS on 8 threads.
+Power and IR drop are on the bench's workload at the typical corner. Routing, DRC and LVS are
+clean in both revisions. The flow takes 43 minutes from an empty build folder to GDS on 8
+threads (runs/route-third.rst).
+
+Delivered for each revision by `make views` (doc/integration.rst, Hand-off views): the routed
+database, GDS, the netlist with and without supplies, SPEF and Liberty models at the slow,
+typical and fast corners, the floorplan abstract (LEF) and the SDC of mode `func`. The 113 MHz
+views are in `build/samoa_roi/views`, the 117.5 MHz ones in `build/samoa_roi_eco/views`.
+
+Open, and how to rebuild:
+
+- The fixed ECO round has not yet run inside one `make signoff` from an empty build folder:
+  eco-5 ran `make eco`, `make eco-signoff`, the revision's checks and views in signoff-4's clone
+  after commit 2905851 was pulled in. `make signoff` at the current commit does all of it in
+  one command.
+- Two mutants survive in sign-off's count (doc/testplan.rst, Surviving mutants). Our own
+  checks (`make proofs`) show both equivalent at the pins.
+- Rebuild: `make signoff` in a clean clone, with `PDK_ROOT` and `FLOW_HOME` as in `.ci/run`.
 
 ## Layout of the repository
 
