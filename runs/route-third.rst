@@ -310,3 +310,8 @@ runs/signoff.csv, and its DRC ran without the kit's extra rules, which a release
 cells leaves out). A first release run of the revision, before eco-5 had recorded its figures,
 passed every item but the record, where the touched fraction (0.00027) differed from eco-4's
 (0.00031).
+
+eco-5's ``make views`` for the revision kept the views of eco-4, because the target is run with
+``-o final.odb``, which also stops make from remaking anything on account of a newer database.
+They were moved aside and written again from eco-5's database, and read back (2 minutes).
+Inside ``make signoff`` the build folders start empty, so this cannot happen there.
