@@ -309,7 +309,8 @@ configuration read SIGNOFF PASS with 29 passed (its record check compared 17 fig
 runs/signoff.csv, and its DRC ran without the kit's extra rules, which a release of over 10,000
 cells leaves out). A first release run of the revision, before eco-5 had recorded its figures,
 passed every item but the record, where the touched fraction (0.00027) differed from eco-4's
-(0.00031).
+(0.00031). Run again after eco-5's record it read SIGNOFF PASS with 30 passed, the record's 18
+figures included.
 
 eco-5's ``make views`` for the revision kept the views of eco-4, because the target is run with
 ``-o final.odb``, which also stops make from remaking anything on account of a newer database.

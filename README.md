@@ -24,9 +24,9 @@ again on the same database after that fix (run eco-5). Both revisions are signed
 - 113 MHz, `signoff/samoa_roi.toml`: SIGNOFF PASS in both modes at every corner (signoff-4),
   and SIGNOFF PASS with `--release` on the same database. The project's own checks pass
   (`xcheck`, `scan-shift`, `check-floorplan`, `clock-report`).
-- 117.5 MHz, `signoff/samoa_roi_eco.toml`: SIGNOFF PASS (eco-5), with its own checks passing
-  (`scan-shift-eco`, `xcheck-eco`, `clock-report-eco`). Its release run on the same database
-  had not ended when this was written (runs/route-third.rst).
+- 117.5 MHz, `signoff/samoa_roi_eco.toml`: SIGNOFF PASS (eco-5), and SIGNOFF PASS with
+  `--release` on the same database, with its own checks passing (`scan-shift-eco`,
+  `xcheck-eco`, `clock-report-eco`).
 
 The RTL is frozen from commit b723405 (doc/spec.rst, RTL freeze), and the netlist from commit
 d526ec0, whose `make signoff` built the 113 MHz database that the ECO starts from (doc/eco.rst).
