@@ -16,7 +16,7 @@ VIEW_LAYOUT := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v \
 # An empty CORE_PERIOD must not reach the SDC, which would read it as the period.
 VIEWS_RUN := $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD),env -u CORE_PERIOD)
 
-.PHONY: views views-period
+.PHONY: views views-period views-source
 
 views: $(BLOCK_BUILD)/views_check.log
 
@@ -25,30 +25,39 @@ $(BLOCK_BUILD)/views_period: views-period
 	@mkdir -p $(VIEWS_DIR)
 	@echo "$(or $(CORE_PERIOD),8.8496)" | cmp -s - $@ || echo "$(or $(CORE_PERIOD),8.8496)" > $@
 
+# The database and GDS are named by their checksums, so that the ECO revision's views, whose
+# make keeps its final.odb and final.gds as old files, are rebuilt when a round changes them.
+VIEW_SOURCE := $(BLOCK_BUILD)/views_source
+
+$(VIEW_SOURCE): $(BLOCK_BUILD)/final.odb $(BLOCK_BUILD)/final.gds views-source
+	@mkdir -p $(VIEWS_DIR)
+	@md5sum $(BLOCK_BUILD)/final.odb $(BLOCK_BUILD)/final.gds | cmp -s - $@ || \
+	  md5sum $(BLOCK_BUILD)/final.odb $(BLOCK_BUILD)/final.gds > $@
+
 # GDS
-$(VIEW_GDS): $(BLOCK_BUILD)/final.gds
+$(VIEW_GDS): $(BLOCK_BUILD)/final.gds $(VIEW_SOURCE)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # PARASITICS
-$(VIEW_SPEF) &: $(BLOCK_BUILD)/final.odb flow/lib/views_spef.tcl
+$(VIEW_SPEF) &: $(BLOCK_BUILD)/final.odb $(VIEW_SOURCE) flow/lib/views_spef.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(OPENROAD) -log $(BLOCK_BUILD)/views_spef.log flow/lib/views_spef.tcl || { rm -f $(VIEW_SPEF); exit 1; }
 
 # TIMING MODELS
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(BLOCK_BUILD)/final.odb $(SDC_FILE) \
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEW_SOURCE) $(SDC_FILE) \
     $(BLOCK_BUILD)/views_period flow/lib/checks.tcl flow/lib/views_liberty.tcl
 	$(VIEWS_RUN) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	  $(OPENROAD) -log $(BLOCK_BUILD)/views_$*.log flow/lib/views_liberty.tcl || { rm -f $@; exit 1; }
 
 # ABSTRACT, NETLISTS AND CONSTRAINTS
-$(VIEW_LAYOUT) &: $(BLOCK_BUILD)/final.odb $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef $(VIEWS_DIR)/$(DESIGN_TOP)_fast.spef \
+$(VIEW_LAYOUT) &: $(VIEW_SOURCE) $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef $(VIEWS_DIR)/$(DESIGN_TOP)_fast.spef \
     $(SDC_FILE) $(BLOCK_BUILD)/views_period flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/views_abstract.tcl
 	$(VIEWS_RUN) $(OPENROAD) -log $(BLOCK_BUILD)/views_abstract.log flow/lib/views_abstract.tcl || { rm -f $(VIEW_LAYOUT); exit 1; }
 
 # READ-BACK
 # Every view must exist and read back in a fresh session.
-$(BLOCK_BUILD)/views_check.log: $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LAYOUT) $(BLOCK_BUILD)/final.gds \
+$(BLOCK_BUILD)/views_check.log: $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LAYOUT) $(VIEW_SOURCE) \
     flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/views_check_netlist.tcl flow/lib/views_check_block.tcl
 	rm -f $@
 	for view in $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LAYOUT); do \
