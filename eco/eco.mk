@@ -9,7 +9,7 @@ ECO_LAST := $(lastword $(ECO_ROUNDS))
 ECO_LIB := $(BACK_END_LIB) eco/lib.tcl
 ECO_RUN := BLOCK_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) CORE_PERIOD=$(ECO_PERIOD) $(OPENROAD)
 
-.PHONY: eco eco-start $(addprefix eco-,$(ECO_ROUNDS)) eco-signoff
+.PHONY: eco eco-start $(addprefix eco-,$(ECO_ROUNDS)) eco-signoff eco-views
 
 eco: $(addprefix $(ECO_BUILD)/final.,odb def v gds)
 eco-start: $(ECO_BUILD)/start_slow.spef
@@ -56,6 +56,14 @@ $(foreach view,odb def v gds,$(eval $(call eco_final,$(view))))
 eco-signoff: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
 	signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) -D block_build=$(BLOCK_BUILD) -D eco_start=$(ECO_START) \
 	  -D eco_build=$(ECO_BUILD) --out build/signoff/$(BLOCK)_eco
+
+# HAND-OFF VIEWS
+# The views are made in a make of their own with the revision's folder as BLOCK_BUILD. There the
+# flow's rules would build final.odb and final.gds again from synthesis, so both are kept as
+# they are (-o), and the views follow their checksums instead.
+eco-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory views BLOCK_BUILD=$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) \
+	  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.gds
 
 # OWN CHECKS OF THE REVISION
 .PHONY: scan-shift-eco xcheck-eco clock-report-eco

@@ -185,6 +185,5 @@ signoff-revision:
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(call run_checks,$(ECO_CHECKS)); \
-	$(MAKE) --no-print-directory views BLOCK_BUILD=$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) \
-	  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.gds || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
 	exit $$status
