@@ -10,7 +10,10 @@ The netlist is frozen from commit d526ec0: ``make signoff`` in a clean clone of 
 (run signoff-4, runs/route-third.rst) built the 113 MHz database that the rounds start from.
 Each round is written from the paths of the database that it starts on, so a new start needs
 new rounds. On that database one round meets 8.5106 ns, and the revision is signed off (run
-eco-5, SIGNOFF PASS for ``signoff/samoa_roi_eco.toml``).
+eco-5, SIGNOFF PASS for ``signoff/samoa_roi_eco.toml``). The release build (runs signoff-5 and
+eco-6, runs/release-build.rst) ran the flow, the round, both sign-offs and both sets of views as
+one ``make signoff`` in a clean clone of commit 5d3130f, and gave the same DEF and netlist as
+signoff-4 and eco-5.
 
 What may change
 ---------------
@@ -303,6 +306,5 @@ Open items
 - The earlier open items of this revision are closed on the frozen netlist: the table reads
   meet the period, the last round is taken only when it is better than its start, and the
   capacitance pins and the tie net's antenna are gone from the 113 MHz layout.
-- The ECO rounds are not run from an empty build folder as part of one ``make signoff`` with
-  their fix in place: eco-5 ran ``make eco`` and ``make eco-signoff`` in the clone of run
-  signoff-4 after the fix was pulled in.
+- The round with its fix in place now runs inside one ``make signoff`` from an empty build
+  folder (eco-6). Nothing else of this revision is open.

@@ -143,21 +143,22 @@ Hand-off views
 
 Each revision of the block is handed off as its routed database (``final.odb``) and the views
 written from it: the 113 MHz revision from ``build/samoa_roi`` and the 117.5 MHz revision from
-``build/samoa_roi_eco``, both made by one ``make signoff`` (run signoff-4, commit d526ec0). The
+``build/samoa_roi_eco``, both made by one ``make signoff`` (run signoff-5, commit 5d3130f). The
 two differ in the ECO round's cells, so the netlist, SPEF, Liberty models and SDC of one must
-never be used with the other's GDS. ``make views`` writes them into ``views/`` inside the revision's build folder
-and reads each one back in a fresh session, so a missing, empty or unreadable view fails the
+never be used with the other's GDS. ``make views`` writes them into ``views/`` inside the
+revision's build folder and reads each one back in a fresh session, so a missing, empty or unreadable view fails the
 target. The 113 MHz layout is built in ``build/samoa_roi``, and the 117.5 MHz ECO revision in a
 build folder of its own:
 
 .. code-block:: sh
 
    make views
-   make views BLOCK_BUILD=<ECO build folder> CORE_PERIOD=8.5106
+   make eco-views
 
-CORE_PERIOD reaches only the SDC. The build folder records the period that its views were
-written for, so a change of period rebuilds the timing models and the SDC. A whole run takes
-about three minutes on two threads.
+``make eco-views`` runs ``make views`` on the ECO revision's folder with CORE_PERIOD at
+8.5106 ns, which reaches only the SDC. The build folder records the period that its views were
+written for and the checksums of the database and GDS that they were written from, so a change
+of either rebuilds them. A whole run takes about three minutes on two threads.
 
 .. list-table::
    :header-rows: 1

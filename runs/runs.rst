@@ -264,6 +264,28 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 48,084
      - 897,803
      - route-third
+   * - signoff-5
+     - as signoff-4, release build
+     - GDS, ``make signoff`` from a clean clone, sign-off and views of both revisions
+     - +0.020
+     - 0.0
+     - +0.046
+     - 0
+     - 0
+     - 48,083
+     - 897,772
+     - release-build
+   * - eco-6
+     - 117.5 MHz ECO on signoff-5, inside the same ``make signoff``
+     - ECO round, the revision's sign-off and views
+     - +0.055
+     - 0.0
+     - +0.047
+     -
+     - 0
+     - 48,084
+     - 897,803
+     - release-build
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record

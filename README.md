@@ -17,21 +17,24 @@ the three pointer tables in one row across the channel, split by the center gap.
 
 Release 1.0 is the commit that carries this README. Its figures come from one
 `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone of commit
-d526ec0 (run signoff-4), which differs from the release only in the ECO round's fence fix
-(commit 2905851), the netlist run of the four-state check, and documents, with the ECO round run
-again on the same database after that fix (run eco-5). Both revisions are signed off:
+5d3130f (runs signoff-5 and eco-6, runs/release-build.rst), which built both revisions, signed
+both off, ran the project's own checks and wrote both sets of views. The release differs from
+5d3130f only in the `make eco-views` target and documents. Both revisions are signed off:
 
-- 113 MHz, `signoff/samoa_roi.toml`: SIGNOFF PASS in both modes at every corner (signoff-4),
+- 113 MHz, `signoff/samoa_roi.toml`: SIGNOFF PASS in both modes at every corner (signoff-5),
   and SIGNOFF PASS with `--release` on the same database. The project's own checks pass
   (`xcheck`, `scan-shift`, `check-floorplan`, `clock-report`).
-- 117.5 MHz, `signoff/samoa_roi_eco.toml`: SIGNOFF PASS (eco-5), and SIGNOFF PASS with
+- 117.5 MHz, `signoff/samoa_roi_eco.toml`: SIGNOFF PASS (eco-6), and SIGNOFF PASS with
   `--release` on the same database, with its own checks passing (`scan-shift-eco`,
   `xcheck-eco`, `clock-report-eco`).
+
+The build repeated runs signoff-4 and eco-5 exactly (the same DEF, netlists and views), so the
+records of those runs (runs/route-third.rst, doc/eco.rst) describe it.
 
 The RTL is frozen from commit b723405 (doc/spec.rst, RTL freeze), and the netlist from commit
 d526ec0, whose `make signoff` built the 113 MHz database that the ECO starts from (doc/eco.rst).
 
-| Target | Limit | 113 MHz (signoff-4) | 117.5 MHz (eco-5) |
+| Target | Limit | 113 MHz (signoff-5) | 117.5 MHz (eco-6) |
 |---|---|---|---|
 | Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | 2,067 cycles (bench, RTL) |
 | Read latency without contention | at most 8 cycles | 7 cycles | 7 cycles (bench, RTL) |
@@ -40,25 +43,25 @@ d526ec0, whose `make signoff` built the 113 MHz database that the ECO starts fro
 | Static IR drop | 3% per rail | 0.15% (1.8 mV), 68.0 mW | 0.16% (1.9 mV), 69.9 mW |
 | ECO instances touched | at most 4% | | 0.03% (13 of 48,084) |
 | Outline | die at most 5,250,000 um2 | 4,957.92 by 1,058.40 um, 5,247,463 um2 | the same |
-| Cells | 31,000 planned | 33,741 logic cells at synthesis (+8.8%), 48,083 placed | 48,084 placed |
+| Cells | 31,000 planned | 33,747 logic cells at synthesis (+8.9%), 48,083 placed | 48,084 placed |
 
 Power and IR drop are on the bench's workload at the typical corner. Routing, DRC and LVS are
 clean in both revisions. The flow takes 43 minutes from an empty build folder to GDS on 8
-threads (runs/route-third.rst).
+threads, and the whole `make signoff` 113 minutes on 15 cores (runs/release-build.rst).
 
-Delivered for each revision by `make views` (doc/integration.rst, Hand-off views): the routed
-database, GDS, the netlist with and without supplies, SPEF and Liberty models at the slow,
-typical and fast corners, the floorplan abstract (LEF) and the SDC of mode `func`. The 113 MHz
-views are in `build/samoa_roi/views`, the 117.5 MHz ones in `build/samoa_roi_eco/views`.
+Delivered for each revision by `make views` and `make eco-views` (doc/integration.rst, Hand-off
+views): the routed database, GDS, the netlist with and without supplies, SPEF and Liberty models
+at the slow, typical and fast corners, the floorplan abstract (LEF) and the SDC of mode `func`.
+The 113 MHz views are in `build/samoa_roi/views`, the 117.5 MHz ones in
+`build/samoa_roi_eco/views`.
 
 Open, and how to rebuild:
 
-- The fixed ECO round has not yet run inside one `make signoff` from an empty build folder:
-  eco-5 ran `make eco`, `make eco-signoff`, the revision's checks and views in signoff-4's clone
-  after commit 2905851 was pulled in. `make signoff` at the current commit does all of it in
-  one command.
 - Two mutants survive in sign-off's count (doc/testplan.rst, Surviving mutants). Our own
   checks (`make proofs`) show both equivalent at the pins.
+- The cause of a disagreement between Verilator and a synthesized netlist, seen once before the
+  table clearing rule, is unknown, since it did not appear again on that RTL
+  (doc/testplan.rst, Two tables with one tag). The current RTL passes the run on a netlist.
 - Rebuild: `make signoff` in a clean clone, with `PDK_ROOT` and `FLOW_HOME` as in `.ci/run`.
 
 ## Layout of the repository
@@ -105,8 +108,8 @@ Outside CI:
   revision's own checks (`make scan-shift-eco`, `make xcheck-eco`, `make clock-report-eco`) and
   its views. The DRC deck takes about an hour of each sign-off. `SIGNOFF_FLAGS=--record` adds
   both runs to runs/signoff.csv.
-- `make views`: GDS, abstract LEF, Liberty and SPEF at each corner, netlists and SDC of a
-  routed database (doc/integration.rst, Hand-off views)
+- `make views`, `make eco-views`: GDS, abstract LEF, Liberty and SPEF at each corner, netlists
+  and SDC of the routed database of either revision (doc/integration.rst, Hand-off views)
 - `make fit-rc`, `make fit-rc-check`: fit the layer values of the estimates to the extraction
   of a routed build, and time the 100 worst endpoints on the global route against it
   (runs/layer-fit.rst)
