@@ -300,11 +300,11 @@ A first run of these rounds on the same database let clock delay cells beside th
 fronts join their bank's fence, and the placer then moved them in. Sign-off's frozen check
 counted 47 clock tree changes. The rounds now leave the start's cells out of the fences.
 
-Open items
-----------
+Earlier open items
+------------------
 
-- The earlier open items of this revision are closed on the frozen netlist: the table reads
-  meet the period, the last round is taken only when it is better than its start, and the
-  capacitance pins and the tie net's antenna are gone from the 113 MHz layout.
-- The round with its fix in place now runs inside one ``make signoff`` from an empty build
-  folder (eco-6). Nothing else of this revision is open.
+Every earlier open item of this revision is closed on the frozen netlist. The table reads meet
+the period, the last round is taken only when it is better than its start, and the capacitance
+pins and the tie net's antenna are gone from the 113 MHz layout. The round with its fix in place
+runs inside one ``make signoff`` from an empty build folder (eco-6). Nothing of this revision is
+open.
