@@ -369,12 +369,25 @@ over every matching table (``frame_damaged`` and ``frame_truncated`` in ``stitch
 an old damaged table beside the new one, the event for the repeated tag therefore ends at once
 with the link-error flag, although the index points at the new table.
 
-We ran ``recovery`` on the RTL of 7773bc7 in Verilator and on a netlist of that RTL from
-``synth -flatten``, from two random starts. Both gave the same 11 errors at the same cycles
-(triggers for the repeated tag ending early with the link-error flag, and STATUS showing three
-tables). The disagreement between Verilator and the synthesized netlist that was seen on this RTL
-was therefore not reproduced, and its cause stays unknown. The mixed lookup is a construct of
-the RTL and not of either simulator, and it is still in the RTL. With the clearing rule no two
-valid tables carry one tag at any time, since the open invalidates the reused table and clears
-the others in the same cycle, so the OR over matches reads one table only. ``recovery`` passes on
-a netlist of the current RTL from ``synth -flatten``, from three random starts.
+We ran ``recovery`` on the RTL of 7773bc7 in Verilator and on three netlists of that RTL: the
+word-level netlist that sign-off's mutant check builds (no mutant selected), and the gate-level
+netlists of its synthesis and of its routed database as sign-off's netlist simulation flattens
+them. An earlier run had used a netlist from ``synth -flatten``. We used two versions of the
+bench, the one of commit 73ab635 that first held ``recovery`` and that of e06e664, and started
+each run from all ones and from random states with seeds 1 to 3. For each bench version all 16
+runs gave the same errors at the same cycles (9 with the earlier bench, 11 with the later one:
+triggers for the repeated tag ending early with the link-error flag, and STATUS showing three
+tables). No construct of this RTL therefore makes Verilator and a netlist differ on this run.
+
+The disagreement was seen while the bench was being built within minutes against three RTL trees
+(the 7773bc7 sources, a copy of the head of that time, and the working tree under the change for
+the clearing rule), with a bench that was itself changing. A build of that uncommitted bench from
+the same hour gives 0 errors on the 7773bc7 RTL, where the bench of 73ab635 gives 9. A comparison
+of builds from different sources is the likely cause. We cannot show it, because the logs of
+those runs were not kept.
+
+The mixed lookup is a construct of the RTL and not of either simulator, and it is still in the RTL.
+With the clearing rule no two valid tables carry one tag at any time, since the open invalidates
+the reused table and clears the others in the same cycle, so the OR over matches reads one table
+only. ``recovery`` passes on a netlist of the current RTL from ``synth -flatten``, from three
+random starts.

@@ -59,9 +59,11 @@ Open, and how to rebuild:
 
 - Two mutants survive in sign-off's count (doc/testplan.rst, Surviving mutants). Our own
   checks (`make proofs`) show both equivalent at the pins.
-- The cause of a disagreement between Verilator and a synthesized netlist, seen once before the
-  table clearing rule, is unknown, since it did not appear again on that RTL
-  (doc/testplan.rst, Two tables with one tag). The current RTL passes the run on a netlist.
+- A disagreement between Verilator and a synthesized netlist, seen once before the table
+  clearing rule, did not appear again on that RTL in Verilator and three of its netlists, from
+  four starts with two bench versions. Its likely cause, a comparison of builds from different
+  sources, cannot be shown, since the logs of those runs were not kept (doc/testplan.rst, Two
+  tables with one tag). The current RTL passes the run on a netlist.
 - Rebuild: `make signoff` in a clean clone, with `PDK_ROOT` and `FLOW_HOME` as in `.ci/run`.
 
 ## Layout of the repository
