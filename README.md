@@ -59,6 +59,12 @@ Open, and how to rebuild:
 
 - Two mutants survive in sign-off's count (doc/testplan.rst, Surviving mutants). Our own
   checks (`make proofs`) show both equivalent at the pins.
+- `make fit-rc-check` fails. With the fitted layer values, global route still reads the 100 worst
+  endpoints 0.50 ns better than the extracted layout on average (the check's bar is 0.1 ns), from
+  coupling between parallel Metal5 lanes and detours of multi-pin nets that one value per layer
+  cannot hold (on the layout of run signoff-2, runs/layer-fit.rst). The flow repairs global route
+  with 0.3 ns in hand, and the release build met setup after one post-route round. Changing the
+  values now would change the frozen netlist.
 - A disagreement between Verilator and a synthesized netlist, seen once before the table
   clearing rule, did not appear again on that RTL in Verilator and three of its netlists, from
   four starts with two bench versions. Its likely cause, a comparison of builds from different
