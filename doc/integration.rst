@@ -180,6 +180,8 @@ of either rebuilds them. A whole run takes about three minutes on two threads.
      - extracted parasitics of each corner
    * - ``samoa_roi.sdc``
      - constraints of mode ``func`` as the block was closed
+   * - ``samoa_roi_shift.sdc``
+     - constraints of mode ``shift``
 
 The corners are those of sign-off. The kit ships a typical view of both SRAMs, so no corner
 is estimated. Parasitics are extracted once with the kit's rules and scaled as in the route
@@ -237,8 +239,11 @@ with both corners of the flow and their SPEF. Its numbers are resolved for the p
 port budgets and crossing bounds), and it keeps the drivers and loads of the timing budgets
 above. Each port delay names the register clock pin nearest the mean clock arrival as its
 reference pin. These pins lie inside the block, so the SDC serves flat timing with
-``samoa_roi.v`` and the SPEF, not the Liberty models. The shift mode is not written. It comes
-from ``constraints/samoa_roi.sdc`` with ``SDC_MODE=shift``.
+``samoa_roi.v`` and the SPEF, not the Liberty models.
+
+``samoa_roi_shift.sdc`` is the shift mode, written the same way in a session of its own, with both
+clocks at 40 ns and ``test_mode`` and ``scan_en`` held at 1. The read-back links the netlist,
+reads it and checks both periods and both case values.
 
 Abstract
 ~~~~~~~~
@@ -262,13 +267,16 @@ Read-back checks
   pointer tables have no wire)
 - ``samoa_roi.sdc`` reads against the netlist without a warning and clocks ``core_clk`` at the
   period it was built for
+- ``samoa_roi_shift.sdc`` reads against the netlist without a warning, clocks both clocks at
+  40 ns and holds ``test_mode`` and ``scan_en`` at 1
 - ``samoa_roi.lef`` reads with read_lef, has obstructions, and has VDD and VSS on TopMetal1
 - each model reads into a corner of its own, has every signal pin of the abstract, and times the
   setup of ``hit0_valid`` and the clock-to-output of ``evt_valid`` in a test top, and both must
   fall from slow to typ to fast (a missing arc of one corner would be timed with the slow
   model's)
 
-Each of these checks failed on a damaged copy of the views.
+Each of these checks failed on a damaged copy of the views (the shift SDC with a 30 ns period,
+and with its case value on ``scan_en`` removed).
 
 A database that was not built by the flow, such as a copy or an ECO database without its
 earlier stages, would make ``make`` rebuild those stages. Mark it as old:

@@ -12,6 +12,7 @@ VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corne
 VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 VIEW_LAYOUT := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v \
   $(VIEWS_DIR)/$(DESIGN_TOP)_power.v $(VIEWS_DIR)/$(DESIGN_TOP).sdc
+VIEW_SHIFT_SDC := $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc
 
 # An empty CORE_PERIOD must not reach the SDC, which would read it as the period.
 VIEWS_RUN := $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD),env -u CORE_PERIOD)
@@ -55,16 +56,25 @@ $(VIEW_LAYOUT) &: $(VIEW_SOURCE) $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef $(VIEWS_DI
     $(SDC_FILE) $(BLOCK_BUILD)/views_period flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/views_abstract.tcl
 	$(VIEWS_RUN) $(OPENROAD) -log $(BLOCK_BUILD)/views_abstract.log flow/lib/views_abstract.tcl || { rm -f $(VIEW_LAYOUT); exit 1; }
 
+# SHIFT MODE CONSTRAINTS
+$(VIEW_SHIFT_SDC): $(VIEW_SOURCE) $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef $(VIEWS_DIR)/$(DESIGN_TOP)_fast.spef \
+    $(SDC_FILE) flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/views_sdc_shift.tcl
+	$(OPENROAD) -log $(BLOCK_BUILD)/views_sdc_shift.log flow/lib/views_sdc_shift.tcl || { rm -f $@; exit 1; }
+
 # READ-BACK
 # Every view must exist and read back in a fresh session.
-$(BLOCK_BUILD)/views_check.log: $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LAYOUT) $(VIEW_SOURCE) \
-    flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/views_check_netlist.tcl flow/lib/views_check_block.tcl
+$(BLOCK_BUILD)/views_check.log: $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LAYOUT) $(VIEW_SHIFT_SDC) $(VIEW_SOURCE) \
+    flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/views_check_netlist.tcl flow/lib/views_check_block.tcl \
+    flow/lib/views_check_shift.tcl
 	rm -f $@
-	for view in $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LAYOUT); do \
+	for view in $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LAYOUT) $(VIEW_SHIFT_SDC); do \
 	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
 	cmp $(BLOCK_BUILD)/final.gds $(VIEW_GDS)
 	$(VIEWS_RUN) VIEW_LIBS="$(VIEW_LIBS_typ)" \
 	  $(OPENROAD) -log $(BLOCK_BUILD)/views_check_netlist.log flow/lib/views_check_netlist.tcl
 	$(OPENROAD) -log $(BLOCK_BUILD)/views_check_block.log flow/lib/views_check_block.tcl
-	cat $(BLOCK_BUILD)/views_check_netlist.log $(BLOCK_BUILD)/views_check_block.log > $@
+	VIEW_LIBS="$(VIEW_LIBS_typ)" \
+	  $(OPENROAD) -log $(BLOCK_BUILD)/views_check_shift.log flow/lib/views_check_shift.tcl
+	cat $(BLOCK_BUILD)/views_check_netlist.log $(BLOCK_BUILD)/views_check_block.log \
+	  $(BLOCK_BUILD)/views_check_shift.log > $@
