@@ -300,6 +300,54 @@ A first run of these rounds on the same database let clock delay cells beside th
 fronts join their bank's fence, and the placer then moved them in. Sign-off's frozen check
 counted 47 clock tree changes. The rounds now leave the start's cells out of the fences.
 
+Release 1.1
+-----------
+
+Release 1.1 adds GATHER_CONFLICTS and EVENT_CYCLES_MAX (doc/spec.rst, Release 1.1 registers)
+after netlist freeze, as a functional ECO on both routed revisions of release 1.0. The frozen
+RTL, testbench and flow stay as they are, so ``make`` still builds both release 1.0 databases.
+
+- The RTL and testbench change is ``eco/release11.patch``. ``make release11-src`` applies it to a
+  copy in ``build/release11`` and writes the copy's own paths into its ``design.json``.
+- ``build/samoa_roi_11/synth.v`` is the copy synthesised with the frozen script and settings.
+- ``eco/functional_patch.py`` compares that netlist with the frozen one and writes the patch
+  (``patch.tcl``): the new registers, the changed register pins and the gates of their fan-in
+  cones, each input named by the old net that it may reuse. Registers keep their names,
+  gates and nets don't, and ABC maps unchanged logic differently once anything changes, so nets
+  are matched by their values on random patterns (runs/release11-eco.rst).
+- ``eco/release11_round.tcl`` is the functional round, the same script for both revisions,
+  and ``eco/functional_lib.tcl`` holds its steps.
+
+The round on each revision:
+
+1. reads the revision's final database and SPEF at its period, and removes the fill,
+2. adds the patch's cells and nets, turns the new flip-flops into scan flip-flops, moves the
+   read data register's D pins to the new cone, and removes the old cone once nothing reads it,
+3. places the new cells: registers at the middle of their unit (the two gather flags at the
+   gather, everything else at the register bank), gates at the middle of what they connect to,
+   then spread over 10 um bins at 75% density at most, and pulled back to their pins in 15 passes,
+4. connects each new flip-flop to the nearest leaf of the ungated core clock, four new sinks a
+   leaf at most, so the tree is not built again,
+5. joins the new flip-flops to the scan chain of the nearest core flip-flop, in a
+   nearest-neighbour order between it and the flip-flop after it,
+6. takes each new load of a buffered net (reset, scan enable, command registers) from the
+   buffer of that tree nearest to it,
+7. repairs the new logic on placement estimates with every unchanged cell and net of the start
+   held (electrical repair, setup with 0.3 ns in hand, hold with 0.03 ns), and legalizes it
+   with the start's cells locked,
+8. routes the changed nets by incremental global routing and the detailed router, with one
+   round of antenna repair, fills, and writes its views, extraction and reports.
+
+The sign-off configurations are ``signoff/samoa_roi_11.toml`` (113 MHz) and
+``signoff/samoa_roi_eco_11.toml`` (117.5 MHz). Each includes the locked limits and keeps the
+modes, crossings and scan entry of release 1.0. ``files.synth`` is the patched netlist, which
+equivalence compares with the layout. The ``[frozen]`` table starts from the revision's
+release 1.0 database and keeps the pins, their order, the outline and the clock tree. The
+logic and placement are not kept, since the round adds logic and its sink list. The new
+flip-flops join the tree's leaves and are listed under ``except`` with that reason. The goals
+are the revision's period and the touched fraction, which is recorded without a bound: the
+4% limit is the timing ECO's, and a functional round must add the logic of its registers.
+
 Earlier open items
 ------------------
 

@@ -228,7 +228,8 @@ block raises ``reg_ack`` with ``reg_rdata`` valid (for a read) and holds both un
 drops ``reg_req``. It then drops ``reg_ack``. The master raises the next request only after
 ``reg_ack`` is 0. The access itself is made in the core domain, so it takes a few ``reg_clk``
 cycles. Registers are 32 bits wide and addressed by word. An address that is not listed reads 0,
-and a write to it is acknowledged and ignored.
+and a write to it is acknowledged and ignored. A write also returns data: ``reg_rdata`` holds the
+register's value in the core cycle of the write, before the write takes effect.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +242,8 @@ and a write to it is acknowledged and ignored.
    * - 0x00
      - ID
      - RO
-     - 0x53520112
-     - [31:16] 0x5352, [15:8] revision 0x01, [7:0] ``ROI_COUNT``
+     - 0x53520112 (0x53520212)
+     - [31:16] 0x5352, [15:8] revision 0x01 (0x02 from release 1.1), [7:0] ``ROI_COUNT``
    * - 0x01
      - CONTROL
      - RW
@@ -310,17 +311,49 @@ and a write to it is acknowledged and ignored.
      - RW
      - 0
      - hits transferred on the event stream
+   * - 0x19
+     - GATHER_CONFLICTS
+     - RW
+     - 0
+     - core cycles that the gather lost to the writer (release 1.1)
+   * - 0x1A
+     - EVENT_CYCLES_MAX
+     - RW
+     - 0
+     - [15:0] longest event in core cycles, other bits read 0 (release 1.1)
 
 Counters are 32 bits and wrap. A write loads the written value, and an increment in the same core
 cycle is added to it, so no count is lost. A write of CONTROL takes effect in the next core cycle.
 Status registers read the state of the core cycle in which the read is made. The event stream
 counters (EVENTS_SENT, EVENTS_FLAGGED, HITS_SENT) count a transfer one core cycle after it.
 
+Release 1.1 adds two registers for the qualification of the 117.5 MHz revision. Release 1.0 reads
+0 at both addresses and ignores writes to them.
+
+GATHER_CONFLICTS is a counter with the write rule above. It counts each core cycle in which the
+gather holds at least one readable word of its event among its three look-ahead words and issues
+no read, because the writer takes the bank of every such word in that cycle. A word is readable
+when it lies inside the event and the read bound and has not been read ahead, and the gather has
+an output credit. Cycles in which the gather waits on the row pointer, on credits or on a table
+are not counted, and neither is a read dropped by the overwrite check. Like the event stream
+counters, a cycle is counted one core cycle after it.
+
+EVENT_CYCLES_MAX holds the length of the longest event since it was last written or reset. An
+event's length is the number of core cycles from the trigger's last beat at the pins to the
+transfer of its trailer, so a trigger with its last beat in cycle c and its trailer transferred in
+cycle c + n has length n. The time that the trigger waits behind earlier events is included. A
+refused trigger has no event and no length. Lengths of 65,535 cycles or more read 0xFFFF. The
+register takes a length three core cycles after the trailer's transfer, so a trailer transferred
+in core cycle t is seen by a read whose core cycle is t + 4 or later. A write loads
+``reg_wdata[15:0]``, and when an event's length is taken in the same core cycle the register
+becomes the larger of the two, so no event is lost.
+
 Resets
 ------
 
 ``rst_n`` clears the whole core domain: the ring and table state, rectangle sets, triggers waiting,
-the output buffer, the counters and CONTROL. While it is low and until the next frame boundary,
+the output buffer, the counters and CONTROL, and from release 1.1 the lengths of events in
+progress and EVENT_CYCLES_MAX. While it is low and until the next frame boundary,
 hits are ignored. Triggers are ignored while it is low. A trigger accepted before the block has
 synchronized gets an out-of-range event. ``evt_valid`` is 0 during the reset. An event that was on the stream ends without
 its trailer, so the event builder must share ``rst_n`` or drop beats until the next header

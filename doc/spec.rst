@@ -374,6 +374,42 @@ Limits and errors
   has not read yet (same place, other lap) or reopens the table of its frame N before the event
   read S. This is the outcome of a long low ``evt_ready``.
 
+Release 1.1 registers
+---------------------
+
+Release 1.1 adds GATHER_CONFLICTS and EVENT_CYCLES_MAX (interface note, Registers) for the
+qualification of the 117.5 MHz revision. The frozen RTL stays as it is. The change is a patch
+(``eco/release11.patch``) that make applies to a copy of the RTL and testbench, and it reaches
+both routed revisions as a functional ECO (doc/eco.rst, Release 1.1).
+
+- Conflict flag. The gather registers, each cycle, that it could issue (walking, window ready, a
+  credit in hand, the bound open) and that at least one of the three look-ahead words is ready,
+  yet no word is issued. With a ready word and a credit, only the writer's banks can stop the
+  issue, so the flag is exactly a cycle lost to the writer. The register bank adds the flag to
+  GATHER_CONFLICTS, which is built as the other counters are (16-bit halves with a registered
+  carry), so its read adds the pending carry in the same way.
+- Event timer. An accepted trigger enters the gather's queue, and a second gather register marks
+  that cycle for the register bank. The timer keeps one place per event in progress, in trigger
+  order, since events end in that order. Three events can hold rectangle sets, and the output
+  buffer holds at most eight more trailers once their sets are free (16 beats, a header and a
+  trailer each), with one more just transferred, so it has twelve places. An assertion stops
+  the simulation if a thirteenth trigger arrives. Each place holds a 16-bit cycle count taken at
+  its start, and the number of times (up to three) that bit 15 of the running count has toggled
+  since. Two toggles leave an age between 32,769 and 98,303 cycles, which bit 15 of the
+  difference places in one half or the other, and three mean at least 65,537. The length is the
+  age plus four cycles (five from the last beat to the queue flag, less one from the trailer to
+  ``count_event_sent``), held at 0xFFFF from 65,535 on. The length is taken in three registered
+  stages after ``count_event_sent`` (place read out, length formed, longest updated), since the
+  subtraction, the saturation and the compare do not fit one cycle. Trailers are at least two
+  cycles apart, because every event has a header, and an assertion holds the stages to that. The
+  longest length is kept in a 16-bit register.
+- Write rules. GATHER_CONFLICTS follows the counters. A write of EVENT_CYCLES_MAX in the cycle in
+  which an event's length is taken stores the larger of the two.
+- ID. The revision field reads 0x02.
+
+Both registers and every place of the timer are cleared by ``rst_n``. ``reg_rst_n`` alone does not
+touch them.
+
 RTL freeze
 ----------
 

@@ -259,6 +259,41 @@ Both counts include their end cycles in the same way as the specification's read
 cycles 0 to 6 make 7. Every run prints its cycles, events, hits, refusals, register reads and
 flag counts.
 
+Release 1.1 registers
+---------------------
+
+Every read of ID (0x53520212), GATHER_CONFLICTS and EVENT_CYCLES_MAX is checked against the model
+in every run, and so is the value that every write returns. The model takes each event's length
+(trailer cycle less the cycle of the trigger's last beat, 65,535 at most) three core cycles after
+the trailer, and counts a conflict in the register two cycles after the cycle it was lost. A write
+returns the register as it was in its own core cycle, so the model keeps only those cycles of the
+access that give the returned value and judges later reads from them. The old counters check the
+returned value within the bounds of a read.
+
+GATHER_CONFLICTS is known exactly over walks that the model follows. These are events (N, 0) on two
+sparse frames of whole words, all hits kept, ``evt_ready`` high, sent one at a time during a group
+of 4,000 hits at full link rate, so the writer takes two banks in every cycle and writes no table
+entry. The model starts each walk 10 cycles after the trigger's last beat and checks the cycle of
+every data beat. Elsewhere the count is bounded by the cycles with an event outstanding.
+
+- ``registers``: reset values, walks from a write of 0 (exact, at least one conflict), from
+  0x0000FFFE and 0xFFFFFFFE (carry and wrap), and twelve writes during walks.
+- ``limits``: events of 65,600, 65,534, 65,535, 60,001, 50,000 and 40,000 cycles read exactly, ten
+  events outstanding, and a write of 1 over a length's cycle in 36 steps, each at one of three
+  ``reg_clk`` phases. Steps must fall on both sides of the length's cycle.
+- ``resets``: each reset alone among walks. ``workload``: EVENT_CYCLES_MAX equals
+  ``FIGURE event_cycles``.
+
+The release 1.1 bench is part of ``eco/release11.patch`` and runs on the patched copy
+(``make release11-bench``, and ``make ci-bench-11`` with coverage and mutants). On it all twelve
+runs pass with bench_event_cycles 2,067 and bench_read_latency_cycles 7. Coverage reached
+99.8% of lines and 99.6% of branches, and the mutants of three draws (the default and seeds 2
+and 3) passed both bars, with every mutant that fell in the new logic caught. The new checks
+failed, as they must, on the release 1.0 RTL (ID, and 0 at 0x1A where 2,067 was due), on a timer
+with a length one cycle short, on a timer without saturation, on a write that wins over a length
+taken in its own cycle, on read data loaded a cycle late, on a conflict flag raised in every
+cycle without a slot 0 read, and on a conflict counter without its carry.
+
 Not covered
 -----------
 
@@ -269,7 +304,14 @@ Not covered
   never stored, as the model notes decided. The model, which counts frames without wrap,
   predicts an out-of-range event there, so no run drives it.
 - A counter write that loses an increment made in the same core cycle. From the pins the bench
-  cannot tell that cycle from the one before, so such a fault passes the bounds.
+  cannot tell that cycle from the one before, so such a fault passes the bounds. For
+  GATHER_CONFLICTS the value that a write returns could show it, but a write must then meet a
+  conflict's exact cycle, and only 2 of the 12 writes during walks had a conflict in their
+  window. A GATHER_CONFLICTS write that drops the conflict of its own cycle passed every run.
+- The cycle in which EVENT_CYCLES_MAX takes a length. The pins order an access against the
+  taking of a length, but give the access's own core cycle only as somewhere between request
+  and acknowledge, so a timer that takes its lengths two cycles after the trailer instead of
+  three passed every run.
 - The exact cycle of a refusal at the moment a set is freed, and the cycle-level timing of
   STATUS fields.
 - Events of more than 4,096 hits. The trailer count has 14 bits, so it can hold the 8,192 hits

@@ -163,15 +163,17 @@ for check in $(1); do \
 done
 endef
 
-# The 113 MHz sign-off and the ECO rounds, which only read the 113 MHz database, run side by
-# side. SIGNOFF_FLAGS=--record adds both runs to runs/signoff.csv.
+# The 113 MHz sign-off, the ECO rounds and the release 1.1 round on the 113 MHz database, which
+# only read that database, run side by side. Once the ECO revision is built, its sign-off and
+# the release 1.1 round on it run side by side too. SIGNOFF_FLAGS=--record adds every run to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-base signoff-revision
+.PHONY: signoff-base signoff-revision signoff-revision-checks
 
 signoff:
-	rm -rf $(BLOCK_BUILD) $(ECO_BUILD)
+	rm -rf $(BLOCK_BUILD) $(ECO_BUILD) $(RELEASE11_SRC) $(RELEASE11_BUILDS)
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-base signoff-revision
+	$(MAKE) --no-print-directory --output-sync=target -j 3 signoff-base signoff-revision signoff-release11
 
 signoff-base:
 	status=0; \
@@ -183,6 +185,11 @@ signoff-base:
 signoff-revision:
 	status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-revision-checks signoff-release11-eco || status=1; \
+	exit $$status
+
+signoff-revision-checks:
+	status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(call run_checks,$(ECO_CHECKS)); \
 	$(MAKE) --no-print-directory eco-views || status=1; \
