@@ -348,6 +348,18 @@ flip-flops join the tree's leaves and are listed under ``except`` with that reas
 are the revision's period and the touched fraction, which is recorded without a bound: the
 4% limit is the timing ECO's, and a functional round must add the logic of its registers.
 
+A timing round (``eco/release11_timing.tcl``) follows on each revision's extracted functional
+round, with the repair of the 117.5 MHz revision's round 1: electrical repair, setup repair by
+sizing only and hold repair with delay cells, the start held during the antenna repair.
+
+The rounds of run r11-f (runs/release11-eco.rst) close setup at 113 MHz and come within 0.064 ns
+at 117.5 MHz, and pass equivalence against the patched netlist and the frozen checks of pins,
+outline and clock tree on both revisions. Neither revision is signed off yet. The open items
+are in ``signoff/pending``: the clock leaves that the new flip-flops pushed to 12 sinks, a few
+slew pins on new nets, one antenna net at 113 MHz and the 117.5 MHz setup miss in the gather.
+The functional round touches 6.7% of the release 1.0 instances by sign-off's count, most of them new logic
+(3,035 added, 446 removed at 113 MHz).
+
 Earlier open items
 ------------------
 

@@ -71,3 +71,64 @@ compares of the gather need two 14-bit addresses equal. Matches must now hold on
 family of patterns, in which leaves share two or four random streams so that buses are equal,
 all ones or all zeros often, and the two nets must read the same leaves. That refused 10 to 14
 matches.
+
+Run r11-e with those changes read -1.791 ns (TNS -5.8) at 113 MHz after the functional round
+and +0.049 ns after the timing round, whose sizing of seven cells gained 1.8 ns. Sign-off's
+equivalence check on it still failed on ``count_gather_conflict``, whose reused nets had held on
+both families, and its frozen check on a clock buffer beside bank 11's front that the antenna
+repair's detailed placement had moved by a row after a diode joined the bank fence. The
+conflict flag's cone is now copied whole (``RELEASE11_FULL_CONES`` in ``eco/release11.mk``), and
+the antenna repair runs with every unchanged cell of the start locked.
+
+Sign-off of the current rounds (r11-f)
+--------------------------------------
+
+Run r11-f is ``make release11`` (the patch, both functional rounds, both timing rounds and the
+GDS) on the release build's databases, followed by ``signoff run`` on both configurations
+with ``--record`` and the revisions' own checks. Equivalence, the frozen pins, outline and clock
+tree, the bench on RTL and both netlists, coverage, mutants, crossings, routing, antennas at
+117.5 MHz, IR drop, power, DRC and LVS pass on both, 28 checks each. Neither revision is signed
+off (SIGNOFF FAIL):
+
+::
+
+    samoa_roi_11:     setup_slack_ns=0.11428 hold_slack_ns=0.029766 power_mw=70.55 touched_fraction=0.067256
+    samoa_roi_eco_11: setup_slack_ns=-0.063996 hold_slack_ns=0.035764 power_mw=72.432 touched_fraction=0.067339
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 113 MHz (``signoff/samoa_roi_11.toml``)
+     - 117.5 MHz (``signoff/samoa_roi_eco_11.toml``)
+   * - setup, slow corner
+     - met
+     - -0.064 ns, ``row_pointer[20]`` to ``u_stitch_gather.slot[37]``, 4 endpoints
+   * - fanout
+     - 48 clock leaves at 12 sinks (at most 8)
+     - the same 48 leaves
+   * - slew
+     - 4 pins, worst 2.879 ns (at most 2.507 ns) on the patch's nets
+     - 2 pins, worst 3.207 ns at ``core_rdata[0]``
+   * - antenna
+     - ``net7284`` at bank 0's front, ratio 469 (at most 200)
+     - met
+
+Causes, as read from the reports:
+
+- Clock leaves. The round puts up to four new flip-flops on the nearest leaf of the ungated
+  core clock, and 48 of the leaves it took already had eight sinks. East of 4 mm the leaves
+  have 65 free places for the 354 new flip-flops, so the flip-flops need leaf buffers of their
+  own under the existing tree, which the frozen table must then list. The flip-flops' skew at the
+  slow corner rose from 0.37 ns to 0.63 ns (``make clock-report-11``).
+- Slew. The pins are on new nets that the timing round can only size, since the resizer does not
+  rebuffer a net with extracted parasitics (RSZ-0075).
+- Setup at 117.5 MHz. The whole copy of the conflict flag's cone loads the gather's bound
+  compares, which the 117.5 MHz revision had closed with 0.055 ns in hand.
+- Antenna. The net is an old bank-front net that the router took again beside the new cells,
+  and the round runs one antenna round where the flow runs six.
+
+The revisions' own checks pass: ``scan-shift-11``, ``xcheck-11``, ``clock-report-11`` (113 MHz)
+and the same on the 117.5 MHz revision. The round counts 3,485 touched instances at 113 MHz
+(3,035 added, 446 removed, 2 resized, 2 moved, 7.2% of 48,098) and 3,468 at 117.5 MHz.

@@ -286,6 +286,83 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 48,084
      - 897,803
      - release-build
+   * - r11-a
+     - release 1.1 patch on signoff-5, 113 MHz
+     - functional round, incremental global route stopped after 40 minutes (new cells at 96 to 101% density)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release11-eco
+   * - r11-b
+     - release 1.1, timer in three stages
+     - functional round, whole global route, detailed route stopped (66,331 violations after its first pass)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release11-eco
+   * - r11-c
+     - release 1.1, timer in three stages
+     - functional round routed, 113 MHz; equivalence failed on two registers
+     - -2.128
+     - -1.4
+     - +0.020
+     -
+     - 0
+     -
+     -
+     - release11-eco
+   * - r11-d
+     - release 1.1, one-hot place select
+     - functional round routed, both revisions (113 MHz figures)
+     - -3.445
+     - -89.8
+     - +0.020
+     -
+     - 0
+     -
+     -
+     - release11-eco
+   * - r11-e
+     - release 1.1, turn registered, 10 um bins at 0.75
+     - functional and timing rounds, both revisions; equivalence failed on ``count_gather_conflict``, a clock buffer moved
+     - +0.049
+     - 0.0
+     - +0.036
+     -
+     - 0
+     -
+     -
+     - release11-eco
+   * - r11-f
+     - release 1.1 at 407c85f, 113 MHz
+     - functional and timing rounds, sign-off FAIL (antenna, electrical), 28 checks passed
+     - +0.114
+     - 0.0
+     - +0.030
+     -
+     - 0
+     -
+     - 939,120
+     - release11-eco
+   * - r11-f-eco
+     - release 1.1 at 407c85f, 117.5 MHz
+     - functional and timing rounds, sign-off FAIL (slack, electrical), 28 checks passed
+     - -0.064
+     - -0.1
+     - +0.036
+     -
+     - 0
+     -
+     - 939,090
+     - release11-eco
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record

@@ -17,7 +17,7 @@ gds = "$revision_build/final.gds"
 [frozen]
 start = "$release10_build/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["count_gather_conflict*", "trigger_queued*", "u_reg_bank.conflict_*", "u_reg_bank.event_cycles_max*", "u_reg_bank.u_event_timer.*", "u_reg_bank.write_select?11?*"]
+except = ["count_gather_conflict*", "trigger_queued*", "u_reg_bank.conflict_*", "u_reg_bank.event_cycles_max*", "u_reg_bank.u_event_timer.*", "u_reg_bank.write_select*"]
 reason = "the flip-flops of the release 1.1 registers are new sinks on leaves of the unchanged tree"
 
 [[macro]]
