@@ -326,8 +326,16 @@ The round on each revision:
 3. places the new cells: registers at the middle of their unit (the two gather flags at the
    gather, everything else at the register bank), gates at the middle of what they connect to,
    then spread over 10 um bins at 75% density at most, and pulled back to their pins in 15 passes,
-4. connects each new flip-flop to the nearest leaf of the ungated core clock, four new sinks a
-   leaf at most, so the tree is not built again,
+4. hangs the new flip-flops on the ungated core clock without building the tree again. A
+   flip-flop joins a leaf only where one with a free place (fewer than 8 sinks) lies within
+   40 um. The rest are grouped by place, eight within 50 um to a new leaf buffer and eight
+   leaves within 150 um to a new branch buffer (``clkbuf_release11_*``). A branch hangs on
+   the nearest net with a free place whose every path runs through two buffers to its
+   flip-flops, so the new flip-flops have as many buffers ahead of them as their neighbours.
+   Its buffer sits beside that net's driver, and a net takes three new branches at most, so
+   the old loads keep their delay and the long wires are the new branches' own. Taps reach their flip-flops through
+   different depths, so a leaf or net is taken only where its flip-flops' mean arrival lies
+   within 0.04 ns of that on the ten leaves nearest to the new ones,
 5. joins the new flip-flops to the scan chain of the nearest core flip-flop, in a
    nearest-neighbour order between it and the flip-flop after it,
 6. takes each new load of a buffered net (reset, scan enable, command registers) from the
@@ -335,8 +343,8 @@ The round on each revision:
 7. repairs the new logic on placement estimates with every unchanged cell and net of the start
    held (electrical repair, setup with 0.3 ns in hand, hold with 0.03 ns), and legalizes it
    with the start's cells locked,
-8. routes the changed nets by incremental global routing and the detailed router, with one
-   round of antenna repair, fills, and writes its views, extraction and reports.
+8. routes the changed nets by incremental global routing and the detailed router, with up to
+   four rounds of antenna repair, fills, and writes its views, extraction and reports.
 
 The sign-off configurations are ``signoff/samoa_roi_11.toml`` (113 MHz) and
 ``signoff/samoa_roi_eco_11.toml`` (117.5 MHz). Each includes the locked limits and keeps the
@@ -348,9 +356,14 @@ flip-flops join the tree's leaves and are listed under ``except`` with that reas
 are the revision's period and the touched fraction, which is recorded without a bound: the
 4% limit is the timing ECO's, and a functional round must add the logic of its registers.
 
-A timing round (``eco/release11_timing.tcl``) follows on each revision's extracted functional
-round, with the repair of the 117.5 MHz revision's round 1: electrical repair, setup repair by
-sizing only and hold repair with delay cells, the start held during the antenna repair.
+Two timing rounds (``eco/release11_timing.tcl``) follow on each revision, each on the
+extraction of the round before, with the repair of the 117.5 MHz revision's round 1:
+electrical repair, setup repair by sizing only with 0.1 ns in hand, and hold repair with delay
+cells, the start held during the antenna repair. The electrical repair computes its fixes on
+wire load models where a net has extracted parasitics, so it left long two-pin nets of the
+new logic over the slew limit. Each new net whose extracted slew exceeds 2.0 ns, a fifth
+below the slow library's 2.507 ns, therefore gets an ``sg13g2_buf_4`` beside its driver. The
+second round repairs what the first one's new wires and sizes leave.
 
 The rounds of run r11-f (runs/release11-eco.rst) close setup at 113 MHz and come within 0.064 ns
 at 117.5 MHz, and pass equivalence against the patched netlist and the frozen checks of pins,

@@ -467,75 +467,306 @@ proc take_nearest_tree_nets {cells} {
   puts "patch: $moved pins moved to a nearer net of their tree"
 }
 
-# CLOCK LEAVES
-# A new register takes the clock net of the nearest register on the ungated core clock, and
-# each leaf takes at most a few new sinks, so the tree is not rebuilt and its skew moves little.
-proc ungated_leaf {net root} {
-  set current $net
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {$current eq $root} {
-      return 1
+# CLOCK LEAVES AND BRANCHES
+# The tree's leaves near the register bank are mostly full, since the Liberty fanout limit of 8
+# binds clock buffers too. A new register joins a leaf of the ungated core clock only where one
+# with a free place lies within reach. The others are grouped by place, eight to a new leaf
+# buffer within 50 um, and the new leaves eight to a new branch buffer within 150 um. A branch
+# hangs on a net of the tree whose every path runs through two buffers to its flip-flops, as
+# the new branch does, and copies their masters. Its buffer sits beside that net's driver and
+# a net takes three new branches at most, so that the old loads keep their delay and the long
+# wires are the new branches' own. Taps reach their flip-flops through different depths
+# and delays, so a leaf or a net is taken only where its flip-flops' mean arrival lies within
+# a tolerance of the mean arrival on the ten leaves nearest to it. The old leaves keep their
+# sinks, so the tree is extended and not rebuilt.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    set driver {}
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {} || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set current [[$driver findITerm A] getNet]
   }
-  return 0
+  return {}
 }
 
-proc connect_clock_leaves {registers clock_port per_leaf} {
-  set block [ord::get_db_block]
-  set root [[$block findBTerm $clock_port] getNet]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [lsearch -exact $registers $inst] >= 0} {
+proc clock_buffer {inst} {
+  return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
+}
+
+# Loads of a net, less the registers that the round adds
+proc clock_loads {net registers} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [dict exists $registers [$iterm getInst]]} {
       continue
     }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
+    lappend loads [$iterm getInst]
+  }
+  return $loads
+}
+
+# Nets of the ungated tree with their depth to the flip-flops: 0 for a net that drives
+# flip-flops only, and one more than its child nets where those all have one depth and the net
+# drives buffers only. Each leaf also gets its flip-flops' mean late arrival.
+proc clock_tree_depths {root registers} {
+  set depths {}
+  set children {}
+  set arrivals {}
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    set buffers 0
+    set others 0
+    set flops {}
+    foreach inst [clock_loads $net $registers] {
+      if {[clock_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        lappend nets $output
+        dict lappend children $net $output
+        incr buffers
+      } elseif {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"} {
+        lappend flops [get_pins "[$inst getName]/CLK"]
+      } else {
+        incr others
+      }
     }
-    set net [$clock_pin getNet]
-    if {[dict exists $leaves $net]} {
-      continue
-    }
-    if {[ungated_leaf $net $root]} {
-      dict set leaves $net [$inst getLocation]
+    if {[llength $flops] > 0 && $buffers == 0 && $others == 0} {
+      dict set depths $net 0
+      dict set arrivals $net [list [group_arrival $flops] [llength $flops]]
     }
   }
-  puts "patch: [dict size $leaves] leaves of the ungated core clock"
-  set taken {}
-  foreach inst $registers {
-    lassign [$inst getLocation] x y
-    set best {}
-    set best_distance inf
-    dict for {net place} $leaves {
-      if {[dict exists $taken $net] && [dict get $taken $net] >= $per_leaf} {
-        continue
+  for {set pass 0} {$pass < 40} {incr pass} {
+    dict for {net below} $children {
+      set found {}
+      foreach child $below {
+        lappend found [expr {[dict exists $depths $child] ? [dict get $depths $child] : "none"}]
       }
-      lassign $place lx ly
-      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      set found [lsort -unique $found]
+      if {[llength $found] == 1 && $found ne "none" && [llength $below] == [llength [clock_loads $net $registers]]} {
+        dict set depths $net [expr {$found + 1}]
       }
     }
-    if {$best eq {}} {
-      error "patch: no clock leaf left for [$inst getName]"
+  }
+  return [list $depths $children $arrivals]
+}
+
+# Mean late arrival at the clock pins of flip-flops
+proc group_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+      incr count
+    }
+  }
+  return [expr {$total / max(1, $count)}]
+}
+
+# Mean arrival of the flip-flops on the leaves nearest to a place
+proc local_arrival {leaf_arrivals x y count} {
+  set distances {}
+  dict for {net entry} $leaf_arrivals {
+    lassign $entry arrival flops leaf_x leaf_y
+    lappend distances [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $arrival $flops]
+  }
+  set sum 0.0
+  set total 0
+  foreach entry [lrange [lsort -integer -index 0 $distances] 0 [expr {$count - 1}]] {
+    lassign $entry distance arrival flops
+    set sum [expr {$sum + $arrival * $flops}]
+    incr total $flops
+  }
+  return [expr {$sum / $total}]
+}
+
+# Groups of at most size places, each the westmost place left with its nearest neighbours
+# within reach of it. A place is a list of a name, x and y, and a group is a list of names.
+proc place_groups {places size reach} {
+  set groups {}
+  set left [lsort -integer -index 1 $places]
+  while {[llength $left] > 0} {
+    lassign [lindex $left 0] seed x y
+    set distances {}
+    foreach place $left {
+      lassign $place name place_x place_y
+      set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
+      if {$distance <= $reach} {
+        lappend distances [list $distance $name]
+      }
+    }
+    set group {}
+    foreach entry [lrange [lsort -integer -index 0 $distances] 0 [expr {$size - 1}]] {
+      lappend group [lindex $entry 1]
+    }
+    lappend groups $group
+    set rest {}
+    foreach place $left {
+      if {[lindex $place 0] ni $group} {
+        lappend rest $place
+      }
+    }
+    set left $rest
+  }
+  return $groups
+}
+
+proc middle_of {places} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach place $places {
+    lassign $place x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $places])}] [expr {round($sum_y / [llength $places])}]]
+}
+
+proc add_clock_buffer {master name net_name input_net place} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign $place x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+# The nearest entry with a free place, within reach, whose arrival lies within a tolerance
+# of the target. An entry is a list of free places, x, y and arrival.
+proc nearest_free {entries x y reach target tolerance} {
+  set best {}
+  set best_distance $reach
+  dict for {net entry} $entries {
+    lassign $entry free net_x net_y arrival
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$free > 0 && $distance <= $best_distance && abs($arrival - $target) <= $tolerance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc take_free {entries_name net} {
+  upvar $entries_name entries
+  dict set entries $net [lreplace [dict get $entries $net] 0 0 [expr {[lindex [dict get $entries $net] 0] - 1}]]
+}
+
+proc connect_clock_branches {registers clock_port reach fanout leaf_size branch_size tolerance} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set root [[$block findBTerm $clock_port] getNet]
+  set new {}
+  foreach inst $registers {
+    dict set new $inst 1
+  }
+  sta::worst_slack_cmd max
+  lassign [clock_tree_depths $root $new] depths children arrivals
+  set around 10
+
+  # Leaves, and nets two levels up, with their arrivals and free places
+  set leaf_arrivals {}
+  dict for {net entry} $arrivals {
+    dict set leaf_arrivals $net [list {*}$entry {*}[[clock_driver $net] getLocation]]
+  }
+  set leaves {}
+  set branch_nets {}
+  dict for {net depth} $depths {
+    set free [expr {$fanout - [llength [clock_loads $net $new]]}]
+    if {$free <= 0 || [clock_driver $net] eq {}} {
+      continue
+    }
+    set place [[clock_driver $net] getLocation]
+    if {$depth == 0} {
+      dict set leaves $net [list $free {*}$place [lindex [dict get $arrivals $net] 0]]
+    } elseif {$depth == 2} {
+      set free [expr {min($free, 3)}]
+      set sum 0.0
+      set count 0
+      foreach child [dict get $children $net] {
+        foreach leaf [dict get $children $child] {
+          lassign [dict get $arrivals $leaf] arrival flops
+          set sum [expr {$sum + $arrival * $flops}]
+          incr count $flops
+        }
+      }
+      dict set branch_nets $net [list $free {*}$place [expr {$sum / $count}]]
+    }
+  }
+  puts "patch: [dict size $leaves] leaves and [dict size $branch_nets] nets two levels up with free places"
+
+  # Registers beside a free place
+  set joined 0
+  set grouped {}
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set target [local_arrival $leaf_arrivals $x $y $around]
+    set leaf [nearest_free $leaves $x $y [expr {$reach * $unit}] $target $tolerance]
+    if {$leaf eq {}} {
+      lappend grouped [list [$inst getName] $x $y]
+      continue
     }
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect $best
-    dict incr taken $best
+    $clock_pin connect $leaf
+    take_free leaves $leaf
+    incr joined
   }
-  puts "patch: [llength $registers] registers on [dict size $taken] clock leaves"
+
+  # New leaves, grouped under new branches
+  set leaf_places {}
+  set leaf_registers {}
+  set leaf_count 0
+  foreach group [place_groups $grouped $leaf_size [expr {50 * $unit}]] {
+    set places {}
+    foreach name $group {
+      lappend places [[$block findInst $name] getLocation]
+    }
+    lappend leaf_places [list $leaf_count {*}[middle_of $places]]
+    dict set leaf_registers $leaf_count $group
+    incr leaf_count
+  }
+  set branch_count 0
+  foreach branch [place_groups $leaf_places $branch_size [expr {150 * $unit}]] {
+    set places {}
+    foreach leaf $branch {
+      lappend places [lrange [lindex $leaf_places $leaf] 1 2]
+    }
+    set place [middle_of $places]
+    set target [local_arrival $leaf_arrivals {*}$place $around]
+    set parent [nearest_free $branch_nets {*}$place inf $target $tolerance]
+    if {$parent eq {}} {
+      error "patch: no net two levels above the flip-flops has a free place and an arrival near $target ns"
+    }
+    take_free branch_nets $parent
+
+    # Masters of the neighbours: a buffer on that net and a leaf buffer below it
+    set sibling_net [lindex [dict get $children $parent] 0]
+    set branch_master [[clock_driver $sibling_net] getMaster]
+    set leaf_master [[clock_driver [lindex [dict get $children $sibling_net] 0]] getMaster]
+    lassign [[clock_driver $parent] getLocation] parent_x parent_y
+    set branch_net [add_clock_buffer $branch_master clkbuf_release11_branch_$branch_count \
+      clknet_release11_branch_$branch_count $parent [list $parent_x $parent_y]]
+    puts [format "patch: branch %d of %d leaves on %s, %.0f um from its driver, arrival %.3f ns for %.3f ns" \
+      $branch_count [llength $branch] [$parent getName] \
+      [expr {(abs($parent_x - [lindex $place 0]) + abs($parent_y - [lindex $place 1])) / double($unit)}] \
+      [lindex [dict get $branch_nets $parent] 3] $target]
+    foreach leaf $branch {
+      set leaf_net [add_clock_buffer $leaf_master clkbuf_release11_leaf_$leaf \
+        clknet_release11_leaf_$leaf $branch_net [lrange [lindex $leaf_places $leaf] 1 2]]
+      foreach name [dict get $leaf_registers $leaf] {
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $leaf_net
+      }
+    }
+    incr branch_count
+  }
+  puts "patch: $joined registers on leaves with free places, [llength $grouped] on $leaf_count new leaves under $branch_count new branches"
 }
 
 # SCAN
@@ -790,7 +1021,9 @@ proc route_functional {name nets_before cells_before} {
 }
 
 # ANTENNAS WITH THE START HELD
-# The antenna repair legalizes its diodes with the detailed placer, and a diode that joined a
+# Up to four rounds, since a rerouted long net can break the rule again after its diode
+# (run r11-f ended with one net at a ratio of 469 after a single round). The antenna repair
+# legalizes its diodes with the detailed placer, and a diode that joined a
 # bank fence made it move a clock buffer of the start by a row, which the frozen clock tree
 # forbids. Every cell of the start that kept its master and place is locked meanwhile.
 proc repair_antennas_locked {route_args before} {
@@ -805,7 +1038,7 @@ proc repair_antennas_locked {route_args before} {
       lappend locked $inst
     }
   }
-  repair_routed_antennas 1 $route_args
+  repair_routed_antennas 4 $route_args
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -834,4 +1067,53 @@ proc route_changed_locked {name nets_before cells_before} {
   detailed_route {*}$route_args
   repair_antennas_locked $route_args $cells_before
   check_antennas -report_file $::env(BLOCK_BUILD)/${name}_antennas.rpt
+}
+
+# SLOW NETS
+# A net of the round whose extracted slew passes the bar gets a buffer beside its driver.
+# repair_design finds such a net but computes its repair on wire load models, where the net
+# has extracted parasitics (EST-0027), and left a nand4_1 driving 350 um to the read data
+# register at 3.2 ns in run r11-f.
+proc buffer_slow_nets {start_cells bar master prefix} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver {}
+    set new 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+        set new 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {!$new || $driver eq {}} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $bar} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[clock_buffer $driver_inst]} {
+      puts "eco: [$net getName] at $worst ns is driven by a buffer and left to sizing"
+      continue
+    }
+    lassign [$driver_inst getLocation] x y
+    set name ${prefix}_$count
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $master \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name $name -net_name ${name}_net
+    puts [format "eco: %s at %.3f ns buffered by %s" [$net getName] $worst $name]
+    incr count
+  }
+  puts "eco: $count slow nets buffered"
 }

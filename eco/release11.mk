@@ -54,20 +54,22 @@ endef
 $(eval $(call release11_round,build/$(BLOCK)_11,$(BLOCK_BUILD)/final.odb,$(BLOCK_BUILD)/final,8.8496))
 $(eval $(call release11_round,build/$(BLOCK)_eco_11,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/$(ECO_LAST),$(ECO_PERIOD)))
 
-# A timing round on the extracted functional round, at the revision's period.
+# Two timing rounds, each on the extraction of the round before, at the revision's period.
 define release11_timing
-$(1)/timing.odb $(1)/timing.def $(1)/timing.v $(1)/timing_slow.spef $(1)/timing_fast.spef &: \
-    $(1)/functional.odb $(SDC_FILE) $(RELEASE11_LIB) eco/release11_timing.tcl
-	BLOCK_BUILD=$(1) ROUND_START=functional ROUND_NAME=timing CORE_PERIOD=$(2) \
-	  $(OPENROAD) -log $(1)/timing.log eco/release11_timing.tcl
+$(1)/$(3).odb $(1)/$(3).def $(1)/$(3).v $(1)/$(3)_slow.spef $(1)/$(3)_fast.spef &: \
+    $(1)/$(4).odb $(SDC_FILE) $(RELEASE11_LIB) eco/release11_timing.tcl
+	BLOCK_BUILD=$(1) ROUND_START=$(4) ROUND_NAME=$(3) CORE_PERIOD=$(2) \
+	  $(OPENROAD) -log $(1)/$(3).log eco/release11_timing.tcl
 endef
-$(eval $(call release11_timing,build/$(BLOCK)_11,8.8496))
-$(eval $(call release11_timing,build/$(BLOCK)_eco_11,$(ECO_PERIOD)))
+$(eval $(call release11_timing,build/$(BLOCK)_11,8.8496,timing,functional))
+$(eval $(call release11_timing,build/$(BLOCK)_11,8.8496,timing_2,timing))
+$(eval $(call release11_timing,build/$(BLOCK)_eco_11,$(ECO_PERIOD),timing,functional))
+$(eval $(call release11_timing,build/$(BLOCK)_eco_11,$(ECO_PERIOD),timing_2,timing))
 
 # GDS AND FINAL VIEWS
 # The last round's database, DEF, netlist and GDS of each revision.
 RELEASE11_BUILDS := build/$(BLOCK)_11 build/$(BLOCK)_eco_11
-RELEASE11_LAST := timing
+RELEASE11_LAST := timing_2
 
 define release11_final
 .SECONDARY: $(1)/$(RELEASE11_LAST).gds

@@ -44,7 +44,7 @@ set gather [unit_middle u_stitch_gather.]
 set register_bank [unit_middle u_reg_bank.]
 estimate_places $added [list count_gather_conflict $gather trigger_queued $gather u_reg_bank $register_bank]
 spread_new_cells $added 0.75
-connect_clock_leaves $scan_flops clk 4
+connect_clock_branches $scan_flops clk 40 8 8 8 0.04
 join_scan_chain $scan_flops scan_en clk
 take_nearest_tree_nets $added
 place_changed $cells_before

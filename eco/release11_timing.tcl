@@ -1,10 +1,12 @@
-# RELEASE 1.1: TIMING ROUND
+# RELEASE 1.1: TIMING ROUNDS
 # The functional round's logic is repaired on placement estimates, which read the event
 # timer's place select (read_place to ending_start, a 12-way multiplexer of 18 bits behind a
-# decoder and buf_1 fanout trees) 2 ns better than its extracted wires. This round repairs on
-# the extracted parasitics of that round, as the 117.5 MHz revision's round 1 does: electrical
-# repair, setup repair by sizing only (the resizer cannot rebuffer a net with extracted
-# parasitics, RSZ-0075), and hold repair with delay cells.
+# decoder and buf_1 fanout trees) 2 ns better than its extracted wires. These rounds repair on
+# the extracted parasitics of the round before, as the 117.5 MHz revision's round 1 does:
+# electrical repair, a buffer on each new net whose slew comes within a fifth of the slow
+# library's 2.507 ns limit, setup repair by sizing only (the resizer cannot rebuffer a net
+# with extracted parasitics, RSZ-0075), and hold repair with delay cells. A second round
+# repairs what the first one's new wires and sizes leave, on that round's own extraction.
 
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
@@ -24,7 +26,8 @@ set nets_before [net_record]
 global_route -start_incremental
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin 0.05
+buffer_slow_nets $start_cells 2.0 sg13g2_buf_4 release11_${round}_slew
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin 0.1
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
 
 place_changed $cells_before

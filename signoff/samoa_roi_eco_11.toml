@@ -13,12 +13,12 @@ gds = "$revision_build/final.gds"
 # The functional round adds logic, so the netlist is compared with the patched one (equiv), and
 # the layout with release 1.0 only where it must not change. The clock tree keeps its cells,
 # places and sinks, apart from the flip-flops of the release 1.1 registers, which join leaves of
-# the tree.
+# the tree with free places or new leaf and branch buffers hung on the tree.
 [frozen]
 start = "$release10_build/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["count_gather_conflict*", "trigger_queued*", "u_reg_bank.conflict_*", "u_reg_bank.event_cycles_max*", "u_reg_bank.u_event_timer.*", "u_reg_bank.write_select*"]
-reason = "the flip-flops of the release 1.1 registers are new sinks on leaves of the unchanged tree"
+except = ["count_gather_conflict*", "trigger_queued*", "u_reg_bank.conflict_*", "u_reg_bank.event_cycles_max*", "u_reg_bank.u_event_timer.*", "u_reg_bank.write_select*", "clkbuf_release11_*"]
+reason = "the flip-flops of the release 1.1 registers are new sinks, on leaves of the tree with free places or on new leaf and branch buffers (clkbuf_release11_*) hung on nets of the tree two levels above its flip-flops, while the tree's own cells keep their masters and places"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
