@@ -365,13 +365,14 @@ new logic over the slew limit. Each new net whose extracted slew exceeds 2.0 ns,
 below the slow library's 2.507 ns, therefore gets an ``sg13g2_buf_4`` beside its driver. The
 second round repairs what the first one's new wires and sizes leave.
 
-The rounds of run r11-f (runs/release11-eco.rst) close setup at 113 MHz and come within 0.064 ns
-at 117.5 MHz, and pass equivalence against the patched netlist and the frozen checks of pins,
-outline and clock tree on both revisions. Neither revision is signed off yet. The open items
-are in ``signoff/pending``: the clock leaves that the new flip-flops pushed to 12 sinks, a few
-slew pins on new nets, one antenna net at 113 MHz and the 117.5 MHz setup miss in the gather.
-The functional round touches 6.7% of the release 1.0 instances by sign-off's count, most of them new logic
-(3,035 added, 446 removed at 113 MHz).
+Run r11-g (runs/release11-eco.rst) built both revisions with these rounds at commit a88d8e4,
+and both pass sign-off, with ``--release`` too: setup +0.123 ns at 113 MHz and +0.120 ns at
+117.5 MHz, hold +0.047 ns and +0.043 ns, no clock leaf over 8 sinks, no slew or antenna
+miss, and the flip-flops' skew at the slow corner back at release 1.0's 0.369 ns. The run
+before it (r11-f) had hung the new flip-flops on old leaves, 48 of which then drove 12 sinks,
+and missed setup at 117.5 MHz by 0.064 ns. The functional round touches 6.8% of the release 1.0
+instances by sign-off's count, most of them new logic (3,009 added and 446 removed at
+113 MHz).
 
 Earlier open items
 ------------------

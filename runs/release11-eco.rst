@@ -80,8 +80,8 @@ repair's detailed placement had moved by a row after a diode joined the bank fen
 conflict flag's cone is now copied whole (``RELEASE11_FULL_CONES`` in ``eco/release11.mk``), and
 the antenna repair runs with every unchanged cell of the start locked.
 
-Sign-off of the current rounds (r11-f)
---------------------------------------
+Sign-off of run r11-f
+---------------------
 
 Run r11-f is ``make release11`` (the patch, both functional rounds, both timing rounds and the
 GDS) on the release build's databases, followed by ``signoff run`` on both configurations
@@ -132,3 +132,119 @@ Causes, as read from the reports:
 The revisions' own checks pass: ``scan-shift-11``, ``xcheck-11``, ``clock-report-11`` (113 MHz)
 and the same on the 117.5 MHz revision. The round counts 3,485 touched instances at 113 MHz
 (3,035 added, 446 removed, 2 resized, 2 moved, 7.2% of 48,098) and 3,468 at 117.5 MHz.
+
+Clock branches, slow nets and antennas (r11-g)
+----------------------------------------------
+
+Run r11-g is ``make release11`` at commit a88d8e4 on the same databases, followed by ``signoff
+run --record`` on both configurations and the revisions' own checks and views. It changes the
+rounds at the four causes above.
+
+- Clock. A new flip-flop joins an old leaf only where one with a free place lies within 40 um,
+  and the others hang on leaf and branch buffers of their own. Each branch sits on a net two
+  buffers above its flip-flops, beside that net's driver, and is taken only where the
+  flip-flops below the net arrive within 0.04 ns of the leaves nearest to the new ones. A first
+  try placed each branch buffer at its leaves' middle and put up to three branches on one net.
+  That net's old loads slowed with the long new wires, and one leaf took eight flip-flops over
+  1.1 mm (0.243 ns of slew at the slow corner), so leaves and branches now take flip-flops and
+  leaves only within 50 um and 150 um of their first member.
+- Slew. Each timing round buffers the new nets whose extracted slew is over 2.0 ns.
+- Setup at 117.5 MHz. The timing round sizes with 0.1 ns in hand, and a second round works on
+  the first one's extraction.
+- Antennas. Up to four repair rounds after each detailed route.
+
+The rounds' own lines at 113 MHz:
+
+::
+
+    patch: 648 leaves and 43 nets two levels up with free places
+    patch: branch 3 of 8 leaves on clknet_2_0_0_core_clk_tree_118_net_regs, 236 um from its driver, arrival 4.374 ns for 4.371 ns
+    patch: 38 registers on leaves with free places, 316 on 48 new leaves under 11 new branches
+    eco: patch_net_1690 at 2.514 ns buffered by release11_timing_slew_2
+    eco: 4 slow nets buffered
+
+The second timing round found nothing to repair in either revision. Its detailed route left one
+antenna net, which its second antenna round cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 113 MHz, r11-f
+     - 113 MHz, r11-g
+     - 117.5 MHz, r11-f
+     - 117.5 MHz, r11-g
+   * - setup after the functional round (ns)
+     - -1.791 (r11-e)
+     - -1.022
+     - not kept
+     - -1.675
+   * - setup after the timing rounds (ns)
+     - +0.114
+     - +0.123
+     - -0.064
+     - +0.120
+   * - hold, worst corner (ns)
+     - +0.030
+     - +0.047
+     - +0.036
+     - +0.043
+   * - clock leaves over 8 sinks
+     - 48
+     - 0
+     - 48
+     - 0
+   * - slew pins over 2.507 ns
+     - 4
+     - 0
+     - 2
+     - 0
+   * - antenna nets
+     - 1
+     - 0
+     - 0
+     - 0
+   * - flip-flop skew, slow corner (ns)
+     - 0.629
+     - 0.369
+     - not kept
+     - 0.369
+   * - instances touched against 1.0
+     - 3,485
+     - 3,513
+     - 3,468
+     - 3,537
+
+Setup and hold in the table come from the rounds' own extraction, which gave sign-off's figure
+in r11-f. The flip-flop skew is ``make clock-report-11`` and ``clock-report-eco-11``, and
+equals release 1.0's (0.369 ns).
+
+Sign-off of run r11-g
+---------------------
+
+Both ``signoff run --record`` runs passed every check. Their verdict read SIGNOFF FAIL only
+because ``signoff/pending`` still listed the items of r11-f, which no longer failed
+(``nothing fails under the pending row``), and the rows were then removed. The release runs on
+the same databases, each with 7 or 8 jobs, passed:
+
+::
+
+    PASS  frozen       5 of 5 items passed
+            note: clock_tree: frozen.except allows 413 changes
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed, 792 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS samoa_roi_11: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS samoa_roi_eco_11: 31 passed; not applicable: rebuilt, levels, faults
+
+Sign-off's figures: 113 MHz setup +0.123 ns (the output packer's queue, as in release 1.0),
+hold +0.047 ns, 70.8 mW, IR drop 0.15% on VSS, touched fraction 0.068 (3,009 added, 446
+removed, 2 resized, 2 moved); 117.5 MHz setup +0.120 ns, hold +0.043 ns, 72.7 mW, IR drop
+0.16% on VSS, touched fraction 0.068 (3,011 added, 446 removed, 5 resized, 3 moved). The
+clock pins' worst slew at the typical corner is 84 ps against 150 ps. On the rounds' own
+extraction the new logic's worst setup endpoint is ``u_reg_bank.conflict_count[14]``, at
++0.14 ns (113 MHz) and +0.13 ns (117.5 MHz), and its worst hold endpoint a scan input at
++0.11 ns.
+
+Not run: the whole ``make signoff`` from an empty build folder in a clean clone, which would
+build all four revisions and run these sign-offs again from scratch.

@@ -17,24 +17,20 @@ the three pointer tables in one row across the channel, split by the center gap.
 
 ## Status
 
-Release 1.1 is in work and not signed off. Its RTL and bench change is `eco/release11.patch`
+Release 1.1 is signed off on both revisions by run r11-g (runs/release11-eco.rst), at commit
+a88d8e4 with the pending list emptied. Its RTL and bench change is `eco/release11.patch`
 (doc/spec.rst, Release 1.1 registers), made into both routed revisions of release 1.0 by a
-functional round and a timing round (doc/eco.rst, Release 1.1). Run r11-f (runs/release11-eco.rst,
-commit 407c85f with the corrected `except` list of both configurations) built both 1.1
-revisions from the release build's databases and ran `signoff run` on each. Equivalence with the
-patched netlist, the frozen pins, outline and clock tree, the bench on RTL and netlists, IR drop,
-routing, DRC and LVS pass (28 checks on each revision), as do the revisions' own checks (`scan-shift-11`, `xcheck-11`,
-`clock-report-11` and their `-eco-11` forms) and the views of the 113 MHz revision, read back
-with the new shift-mode SDC. What fails is listed in `signoff/pending`:
+functional round and two timing rounds (doc/eco.rst, Release 1.1). The run built both 1.1
+revisions from the release build's databases with `make release11` and ran `signoff run
+--record` on each, then the revisions' own checks (`scan-shift-11`, `xcheck-11`,
+`clock-report-11` and their `-eco-11` forms, all passing), their views, read back with the
+shift-mode SDC, and `signoff run --release` on each: SIGNOFF PASS on both, 31 checks each, with
+the recorded figures matched. The `--record`
+runs passed every check and read SIGNOFF FAIL only on the pending rows of run r11-f, which
+named misses that no longer failed and were then removed.
 
-- 48 clock leaves drive 12 sinks against the limit of 8, in both revisions, because the round
-  hangs up to four new flip-flops on the nearest leaf and there are too few free places near the
-  register bank. The new flip-flops need leaf buffers of their own.
-- A few pins on new nets exceed the slew limit (worst 2.879 ns at 113 MHz and 3.207 ns at
-  117.5 MHz, against 2.507 ns).
-- At 117.5 MHz setup misses by 0.064 ns on four gather endpoints that the conflict flag's cone now
-  loads.
-- At 113 MHz one bank-front net breaks the antenna rule (ratio 469 against 200).
+The whole `make signoff` from an empty build folder in a clean clone, which rebuilds all four
+revisions, has not been run on this commit.
 
 Release 1.0 below is unchanged, signed off, and still built by `make`.
 
@@ -57,27 +53,28 @@ records of those runs (runs/route-third.rst, doc/eco.rst) describe it.
 The RTL is frozen from commit b723405 (doc/spec.rst, RTL freeze), and the netlist from commit
 d526ec0, whose `make signoff` built the 113 MHz database that the ECO starts from (doc/eco.rst).
 
-| Target | Limit | 1.0, 113 MHz (signoff-5) | 1.0, 117.5 MHz (eco-6) | 1.1, 113 MHz (r11-f) | 1.1, 117.5 MHz (r11-f) |
+| Target | Limit | 1.0, 113 MHz (signoff-5) | 1.0, 117.5 MHz (eco-6) | 1.1, 113 MHz (r11-g) | 1.1, 117.5 MHz (r11-g) |
 |---|---|---|---|---|---|
 | Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | 2,067 cycles (bench, RTL) | 2,067 cycles | 2,067 cycles (bench, RTL) |
 | Read latency without contention | at most 8 cycles | 7 cycles | 7 cycles (bench, RTL) | 7 cycles | 7 cycles (bench, RTL) |
-| Setup, slow corner, with OCV | WNS 0 or better | +0.020 ns at 8.8496 ns | +0.055 ns at 8.5106 ns | +0.114 ns at 8.8496 ns | -0.064 ns at 8.5106 ns (open) |
-| Hold, both corners | 0 or better | +0.046 ns fast, +0.116 ns slow | +0.047 ns fast, +0.116 ns slow | +0.030 ns (worst of both corners) | +0.036 ns (worst of both corners) |
-| Static IR drop | 3% per rail | 0.15% (1.8 mV), 68.0 mW | 0.16% (1.9 mV), 69.9 mW | 0.15% on the worst rail, 70.6 mW | 0.16% on the worst rail, 72.4 mW |
-| ECO instances touched | at most 4% (timing ECO) | | 0.03% (13 of 48,084) | 6.7% against 1.0, recorded | 6.7% against 1.0, recorded |
+| Setup, slow corner, with OCV | WNS 0 or better | +0.020 ns at 8.8496 ns | +0.055 ns at 8.5106 ns | +0.123 ns at 8.8496 ns | +0.120 ns at 8.5106 ns |
+| Hold, both corners | 0 or better | +0.046 ns fast, +0.116 ns slow | +0.047 ns fast, +0.116 ns slow | +0.047 ns fast, +0.116 ns slow | +0.043 ns fast, +0.116 ns slow |
+| Static IR drop | 3% per rail | 0.15% (1.8 mV), 68.0 mW | 0.16% (1.9 mV), 69.9 mW | 0.15% (1.8 mV), 70.8 mW | 0.16% (1.9 mV), 72.7 mW |
+| ECO instances touched | at most 4% (timing ECO) | | 0.03% (13 of 48,084) | 6.8% against 1.0, recorded | 6.8% against 1.0, recorded |
 | Outline | die at most 5,250,000 um2 | 4,957.92 by 1,058.40 um, 5,247,463 um2 | the same | the same | the same |
-| Cells | 31,000 planned | 33,747 logic cells at synthesis (+8.9%), 48,083 placed | 48,084 placed | 35,263 logic cells at synthesis, 3,035 cells added and 446 removed against 1.0 | 3,016 added and 446 removed |
-| Sign-off | SIGNOFF PASS | PASS | PASS | SIGNOFF FAIL, 28 passed, antenna and electrical open | SIGNOFF FAIL, 28 passed, slack and electrical open |
+| Cells | 31,000 planned | 33,747 logic cells at synthesis (+8.9%), 48,083 placed | 48,084 placed | 35,263 logic cells at synthesis, against 1.0 3,009 cells added, 446 removed, 2 resized, 2 moved | 3,011 added, 446 removed, 5 resized, 3 moved |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS (`--release`) | PASS (`--release`) |
 
 Power and IR drop are on the bench's workload at the typical corner. Routing, DRC and LVS are
 clean in both revisions. The flow takes 43 minutes from an empty build folder to GDS on 8
 threads, and the whole `make signoff` 113 minutes on 15 cores (runs/release-build.rst).
 
-Delivered for each revision by `make views` and `make eco-views` (doc/integration.rst, Hand-off
-views): the routed database, GDS, the netlist with and without supplies, SPEF and Liberty models
-at the slow, typical and fast corners, the floorplan abstract (LEF) and the SDC of mode `func`.
-The 113 MHz views are in `build/samoa_roi/views`, the 117.5 MHz ones in
-`build/samoa_roi_eco/views`.
+Delivered for each revision by `make views`, `make eco-views`, `make release11-views` and
+`make release11-views-eco` (doc/integration.rst, Hand-off views): the routed database, GDS, the
+netlist with and without supplies, SPEF and Liberty models at the slow, typical and fast
+corners, the floorplan abstract (LEF) and the SDC of modes `func` and `shift`. The views are in
+`views/` of each revision's build folder (`build/samoa_roi`, `build/samoa_roi_eco`,
+`build/samoa_roi_11`, `build/samoa_roi_eco_11`).
 
 Open, and how to rebuild:
 
@@ -94,7 +91,13 @@ Open, and how to rebuild:
   four starts with two bench versions. Its likely cause, a comparison of builds from different
   sources, cannot be shown, since the logs of those runs were not kept (doc/testplan.rst, Two
   tables with one tag). The current RTL passes the run on a netlist.
+- Release 1.1's patched copy in `build/release11` is made again when the patch or the RTL
+  changes, but not when `eco/release11.mk` does.
+- The bench of release 1.1 passes a GATHER_CONFLICTS write that drops the conflict of its own
+  cycle, and a timer that takes lengths two cycles after the trailer instead of three
+  (doc/testplan.rst, Release 1.1 registers).
 - Rebuild: `make signoff` in a clean clone, with `PDK_ROOT` and `FLOW_HOME` as in `.ci/run`.
+  For release 1.1 this has not been run from an empty build folder (above).
 
 ## Layout of the repository
 
@@ -150,7 +153,7 @@ Outside CI:
   `build/release11`, and its bench
 - `make release11`: both release 1.1 revisions (`build/samoa_roi_11`,
   `build/samoa_roi_eco_11`), through the patched synthesis, the patch, the functional round and
-  the timing round (doc/eco.rst, Release 1.1)
+  two timing rounds (doc/eco.rst, Release 1.1)
 - `make views`, `make eco-views`, `make release11-views`, `make release11-views-eco`: GDS,
   abstract LEF, Liberty and SPEF at each corner, netlists and the SDC of both modes of the
   routed database of each revision (doc/integration.rst, Hand-off views)
