@@ -133,8 +133,8 @@ The test command is `.ci/run`, which runs:
 - `make proofs`: the output-cone check and the SBY proofs of the two mutants that the pins
   cannot show, each with its bad case (doc/testplan.rst, Surviving mutants)
 
-A run of `.ci/run` in a clean clone of commit 407c85f with an empty HOME on 15 cores, beside two
-layout runs, passed all seven steps in 16 minutes 30 seconds.
+A run of `.ci/run` in a clean clone of commit a50b431 with an empty HOME on 15 cores passed all
+seven steps in 11 minutes 27 seconds.
 
 Outside CI:
 
