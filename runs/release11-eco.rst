@@ -248,3 +248,15 @@ extraction the new logic's worst setup endpoint is ``u_reg_bank.conflict_count[1
 
 Not run: the whole ``make signoff`` from an empty build folder in a clean clone, which would
 build all four revisions and run these sign-offs again from scratch.
+
+Rebuild of the rounds
+---------------------
+
+``make release11`` ran again in a clean clone of a50b431, on copies of the same release 1.0
+databases and parasitics, with the same cores and threads. The patched netlist, the patch and
+both functional rounds' DEF came out identical. The timing rounds did not. Their detailed
+router counted 596 violations after its first pass at 113 MHz where r11-g had 597, and 623
+against 615 at 117.5 MHz, so some wires differ. At 113 MHz the cells and places stayed the same
+and the round read the same slack (+0.123 ns). At 117.5 MHz the antenna repair placed other
+diodes, and the round read +0.125 ns against +0.120 ns. The rebuilt databases were not signed
+off, so the rounds cannot be said to repeat exactly beyond the functional round.

@@ -30,7 +30,10 @@ runs passed every check and read SIGNOFF FAIL only on the pending rows of run r1
 named misses that no longer failed and were then removed.
 
 The whole `make signoff` from an empty build folder in a clean clone, which rebuilds all four
-revisions, has not been run on this commit.
+revisions, has not been run on this commit. `make release11` in a clean clone, on copies of the
+release 1.0 databases, repeated the patch and both functional rounds exactly, but the timing
+rounds' detailed routing came out slightly different (117.5 MHz: +0.125 ns against +0.120 ns,
+other antenna diodes), and those databases were not signed off (runs/release11-eco.rst).
 
 Release 1.0 below is unchanged, signed off, and still built by `make`.
 
