@@ -54,7 +54,7 @@ $(foreach view,odb def v gds,$(eval $(call eco_final,$(view))))
 
 # SIGN-OFF
 eco-signoff: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
-	signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) -D block_build=$(BLOCK_BUILD) -D eco_start=$(ECO_START) \
+	$(SIGNOFF_LANE_117) signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) -D block_build=$(BLOCK_BUILD) -D eco_start=$(ECO_START) \
 	  -D eco_build=$(ECO_BUILD) --out build/signoff/$(BLOCK)_eco
 
 # HAND-OFF VIEWS

@@ -99,10 +99,10 @@ release11: $(foreach build,$(RELEASE11_BUILDS),$(addprefix $(build)/final.,odb d
 
 # SIGN-OFF
 release11-signoff: build/$(BLOCK)_11/final.odb build/$(BLOCK)_11/final.gds $(RELEASE11_SRC)/design.json
-	signoff run signoff/$(BLOCK)_11.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_11
+	$(SIGNOFF_LANE_113) signoff run signoff/$(BLOCK)_11.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_11
 
 release11-signoff-eco: build/$(BLOCK)_eco_11/final.odb build/$(BLOCK)_eco_11/final.gds $(RELEASE11_SRC)/design.json
-	signoff run signoff/$(BLOCK)_eco_11.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_eco_11
+	$(SIGNOFF_LANE_117) signoff run signoff/$(BLOCK)_eco_11.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_eco_11
 
 # HAND-OFF VIEWS
 # As for the ECO revision, in a make of their own with the revision's folder as BLOCK_BUILD.
@@ -162,7 +162,7 @@ signoff-release11:
 	$(MAKE) --no-print-directory release11-signoff || status=1; \
 	$(call run_checks_in,$(RELEASE11_CHECKS),build/$(BLOCK)_11); \
 	$(MAKE) --no-print-directory release11-views || status=1; \
-	signoff run signoff/$(BLOCK)_11.toml --release -j $(NUM_CORES) --out build/signoff/$(BLOCK)_11_release || status=1; \
+	$(SIGNOFF_LANE_113) signoff run signoff/$(BLOCK)_11.toml --release -j $(NUM_CORES) --out build/signoff/$(BLOCK)_11_release || status=1; \
 	exit $$status
 
 signoff-release11-eco:
@@ -171,5 +171,5 @@ signoff-release11-eco:
 	$(MAKE) --no-print-directory release11-signoff-eco || status=1; \
 	$(call run_checks_in,$(RELEASE11_ECO_CHECKS),build/$(BLOCK)_eco_11); \
 	$(MAKE) --no-print-directory release11-views-eco || status=1; \
-	signoff run signoff/$(BLOCK)_eco_11.toml --release -j $(NUM_CORES) --out build/signoff/$(BLOCK)_eco_11_release || status=1; \
+	$(SIGNOFF_LANE_117) signoff run signoff/$(BLOCK)_eco_11.toml --release -j $(NUM_CORES) --out build/signoff/$(BLOCK)_eco_11_release || status=1; \
 	exit $$status

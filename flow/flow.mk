@@ -168,6 +168,12 @@ endef
 # the release 1.1 round on it run side by side too. SIGNOFF_FLAGS=--record adds every run to
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+
+# A sign-off run holds 15 to 20 GB while its DRC runs, and four at once ran this machine's
+# 47 GB out (runs/release11-eco.rst, Whole sign-off). The runs therefore queue in two lanes, one
+# for each clock, while the rounds and views still run beside them.
+SIGNOFF_LANE_113 := flock build/.signoff_lane_113
+SIGNOFF_LANE_117 := flock build/.signoff_lane_117
 .PHONY: signoff-base signoff-revision signoff-revision-checks
 
 signoff:
@@ -177,7 +183,7 @@ signoff:
 
 signoff-base:
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LANE_113) signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(call run_checks,$(SIGNOFF_CHECKS)); \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
