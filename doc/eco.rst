@@ -374,6 +374,12 @@ and missed setup at 117.5 MHz by 0.064 ns. The functional round touches 6.8% of 
 instances by sign-off's count, most of them new logic (3,009 added and 446 removed at
 113 MHz).
 
+Run r11-h built all four revisions again with ``make signoff`` from an empty build folder in a
+clean clone of commit e71b995, and both 1.1 revisions passed sign-off with ``--release``. The
+figures are r11-g's, apart from 117.5 MHz, where the antenna repair placed one diode fewer and
+setup read +0.1198 ns against +0.1202 ns, because the timing rounds' detailed routing does not
+repeat exactly.
+
 Earlier open items
 ------------------
 

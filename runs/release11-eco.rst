@@ -246,8 +246,7 @@ extraction the new logic's worst setup endpoint is ``u_reg_bank.conflict_count[1
 +0.14 ns (113 MHz) and +0.13 ns (117.5 MHz), and its worst hold endpoint a scan input at
 +0.11 ns.
 
-Not run: the whole ``make signoff`` from an empty build folder in a clean clone, which would
-build all four revisions and run these sign-offs again from scratch.
+Run r11-h below repeated these sign-offs from an empty build folder.
 
 Rebuild of the rounds
 ---------------------
@@ -260,3 +259,77 @@ against 615 at 117.5 MHz, so some wires differ. At 113 MHz the cells and places 
 and the round read the same slack (+0.123 ns). At 117.5 MHz the antenna repair placed other
 diodes, and the round read +0.125 ns against +0.120 ns. The rebuilt databases were not signed
 off, so the rounds cannot be said to repeat exactly beyond the functional round.
+
+Whole sign-off (r11-h)
+----------------------
+
+Run r11-h is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit e71b995, with
+an empty HOME, the locked limits beside the clone, and no pinning on 15 cores. It built all four
+revisions from an empty build folder and signed them off, but ended with status 2 after 198
+minutes, because the kernel killed the 117.5 MHz release 1.1 sign-off:
+
+::
+
+    Out of memory: Killed process 20193 (python3) total-vm:12480804kB, anon-rss:7712988kB
+    make[3]: *** [eco/release11.mk:105: release11-signoff-eco] Killed
+    make[2]: *** [eco/release11.mk:169: signoff-release11-eco] Error 1
+
+At that moment four sign-off runs were active on the 47 GB machine: both release 1.0 runs in
+their DRC, the 117.5 MHz release 1.1 run in its DRC and LVS, and the 113 MHz release 1.1 run,
+which had just started. A single run, measured later, held 15 GB with three DRC processes left.
+The build's targets had let all four meet, since the 1.0 revisions' sign-offs and the 1.1 rounds
+run side by side and each 1.1 revision starts its sign-off when its rounds end.
+
+The killed run's target went on as written. Its revision's own checks and views passed, and
+its ``--release`` run passed with the committed figures matched. The ``--record`` run was then
+made again alone, with the same command, on the same database in the same clone (its lane
+lock added, see below). It passed every check in 68 minutes, 4,075 s of them in DRC:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4075 s
+    SIGNOFF PASS samoa_roi_eco_11: 30 passed; not applicable: rebuilt, levels, faults, record
+
+With the figures of r11-h now in ``runs/signoff.csv``, ``signoff run --release`` ran once more
+on that database and passed in 15 minutes (``PASS  record  18 of 18 items passed``, SIGNOFF
+PASS, 31 passed).
+
+=====================  ==========================  ===========================
+Revision               ``--record``                ``--release``
+=====================  ==========================  ===========================
+1.0, 113 MHz           PASS, 29 passed             (not part of ``make signoff``)
+1.0, 117.5 MHz         PASS, 30 passed             (not part of ``make signoff``)
+1.1, 113 MHz           PASS, 30 passed             PASS, 31 passed
+1.1, 117.5 MHz         killed, then PASS, 30       PASS, 31 passed (twice)
+=====================  ==========================  ===========================
+
+The project's own checks passed on every revision: ``xcheck``, ``scan-shift``,
+``check-floorplan`` and ``clock-report`` at 113 MHz, their ``-eco`` forms at 117.5 MHz and
+their ``-11`` and ``-eco-11`` forms on release 1.1. The views of all four revisions were
+written and read back, the shift-mode SDC included.
+
+Release 1.0 came out with the same DEF and netlists as the release build (signoff-5 and
+eco-6) and the same recorded sign-off figures (setup +0.020 and +0.055 ns). Both release 1.1
+functional rounds gave the same DEF as r11-g. The timing rounds' detailed routing differed
+again, as in the rebuild above:
+
+========================  ================  ================  ================  ================
+Figure                    113 MHz, r11-g    113 MHz, r11-h    117.5 MHz, r11-g  117.5 MHz, r11-h
+========================  ================  ================  ================  ================
+Setup (ns)                +0.123            +0.123            +0.120            +0.120
+Hold, fast corner (ns)    +0.047            +0.047            +0.043            +0.043
+Power (mW)                70.8              70.8              72.7              72.7
+Placed cells              50,700            50,700            50,721            50,720
+Wire length (um)          5,213,565         5,213,531         5,216,637         5,216,638
+Touched fraction          0.0682            0.0682            0.0683            0.0683
+========================  ================  ================  ================  ================
+
+At 117.5 MHz the antenna repair placed one diode fewer, and setup read +0.1198 ns against
++0.1202 ns. Hold at the slow corner, IR drop, clock skew and the cell changes against release
+1.0 are the same in both runs.
+
+The sign-off runs now queue in two lanes, one for each clock (``flock`` on a lane file in
+``build/``), so that at most two run at once while the rounds and views still run beside
+them. With the lanes the whole ``make signoff`` has not been run end to end. Only the rerun of
+the killed sign-off went through its lane.
+

@@ -385,6 +385,28 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      -
      - 940,470
      - release11-eco
+   * - r11-h
+     - release 1.1 at e71b995, 113 MHz
+     - ``make signoff`` from a clean clone, all four revisions, SIGNOFF PASS with ``--record`` and ``--release``
+     - +0.123
+     - 0.0
+     - +0.047
+     -
+     - 0
+     - 50,700
+     - 940,287
+     - release11-eco
+   * - r11-h-eco
+     - release 1.1 at e71b995, 117.5 MHz
+     - inside the same ``make signoff``, ``--record`` killed for memory and made again alone, SIGNOFF PASS with ``--release``
+     - +0.120
+     - 0.0
+     - +0.043
+     -
+     - 0
+     - 50,720
+     - 940,463
+     - release11-eco
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record

@@ -17,23 +17,24 @@ the three pointer tables in one row across the channel, split by the center gap.
 
 ## Status
 
-Release 1.1 is signed off on both revisions by run r11-g (runs/release11-eco.rst), at commit
-a88d8e4 with the pending list emptied. Its RTL and bench change is `eco/release11.patch`
+Release 1.1 is signed off on both revisions. Its RTL and bench change is `eco/release11.patch`
 (doc/spec.rst, Release 1.1 registers), made into both routed revisions of release 1.0 by a
-functional round and two timing rounds (doc/eco.rst, Release 1.1). The run built both 1.1
-revisions from the release build's databases with `make release11` and ran `signoff run
---record` on each, then the revisions' own checks (`scan-shift-11`, `xcheck-11`,
-`clock-report-11` and their `-eco-11` forms, all passing), their views, read back with the
-shift-mode SDC, and `signoff run --release` on each: SIGNOFF PASS on both, 31 checks each, with
-the recorded figures matched. The `--record`
-runs passed every check and read SIGNOFF FAIL only on the pending rows of run r11-f, which
-named misses that no longer failed and were then removed.
+functional round and two timing rounds (doc/eco.rst, Release 1.1). Run r11-h
+(runs/release11-eco.rst, Whole sign-off) is `make signoff SIGNOFF_FLAGS=--record` from an
+empty build folder in a clean clone of commit e71b995 with an empty HOME. It built all four
+revisions, signed each off with `--record`, ran each revision's own checks (all passing) and
+wrote and read back each revision's views, the shift-mode SDC included. Both 1.1 revisions then
+passed `signoff run --release`: SIGNOFF PASS, 31 checks each, with the recorded figures matched.
 
-The whole `make signoff` from an empty build folder in a clean clone, which rebuilds all four
-revisions, has not been run on this commit. `make release11` in a clean clone, on copies of the
-release 1.0 databases, repeated the patch and both functional rounds exactly, but the timing
-rounds' detailed routing came out slightly different (117.5 MHz: +0.125 ns against +0.120 ns,
-other antenna diodes), and those databases were not signed off (runs/release11-eco.rst).
+One step had to be made again. The kernel killed the 117.5 MHz 1.1 `--record` run when four
+sign-off runs met in memory, so `make signoff` ended with status 2 after 198 minutes. The same
+command, run alone on the same database, gave SIGNOFF PASS (30 checks). The sign-off runs now
+queue in two lanes, one for each clock, and `make signoff` with the lanes has not been run end
+to end.
+
+The timing rounds of release 1.1 do not repeat exactly. Their detailed routing differed from
+run r11-g in r11-h too (117.5 MHz: one antenna diode fewer, setup +0.1198 ns against
++0.1202 ns), while the patch and both functional rounds repeated exactly.
 
 Release 1.0 below is unchanged, signed off, and still built by `make`.
 
@@ -51,12 +52,13 @@ both off, ran the project's own checks and wrote both sets of views. The release
   `xcheck-eco`, `clock-report-eco`).
 
 The build repeated runs signoff-4 and eco-5 exactly (the same DEF, netlists and views), so the
-records of those runs (runs/route-third.rst, doc/eco.rst) describe it.
+records of those runs (runs/route-third.rst, doc/eco.rst) describe it. Run r11-h built and
+signed off both revisions again, with the same DEF, netlists and recorded figures.
 
 The RTL is frozen from commit b723405 (doc/spec.rst, RTL freeze), and the netlist from commit
 d526ec0, whose `make signoff` built the 113 MHz database that the ECO starts from (doc/eco.rst).
 
-| Target | Limit | 1.0, 113 MHz (signoff-5) | 1.0, 117.5 MHz (eco-6) | 1.1, 113 MHz (r11-g) | 1.1, 117.5 MHz (r11-g) |
+| Target | Limit | 1.0, 113 MHz (signoff-5) | 1.0, 117.5 MHz (eco-6) | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) |
 |---|---|---|---|---|---|
 | Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | 2,067 cycles (bench, RTL) | 2,067 cycles | 2,067 cycles (bench, RTL) |
 | Read latency without contention | at most 8 cycles | 7 cycles | 7 cycles (bench, RTL) | 7 cycles | 7 cycles (bench, RTL) |
@@ -69,8 +71,10 @@ d526ec0, whose `make signoff` built the 113 MHz database that the ECO starts fro
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS (`--release`) | PASS (`--release`) |
 
 Power and IR drop are on the bench's workload at the typical corner. Routing, DRC and LVS are
-clean in both revisions. The flow takes 43 minutes from an empty build folder to GDS on 8
-threads, and the whole `make signoff` 113 minutes on 15 cores (runs/release-build.rst).
+clean in all four revisions. The flow takes 43 minutes from an empty build folder to GDS on 8
+threads (runs/release-build.rst). The whole `make signoff` of all four revisions took 198 minutes
+on 15 cores in run r11-h, with up to four sign-off runs at once, and will take longer in its two
+lanes.
 
 Delivered for each revision by `make views`, `make eco-views`, `make release11-views` and
 `make release11-views-eco` (doc/integration.rst, Hand-off views): the routed database, GDS, the
@@ -99,8 +103,11 @@ Open, and how to rebuild:
 - The bench of release 1.1 passes a GATHER_CONFLICTS write that drops the conflict of its own
   cycle, and a timer that takes lengths two cycles after the trailer instead of three
   (doc/testplan.rst, Release 1.1 registers).
+- The timing rounds of release 1.1 do not repeat exactly (above), so a rebuild can give
+  slightly different release 1.1 databases from the ones signed off in run r11-h.
 - Rebuild: `make signoff` in a clean clone, with `PDK_ROOT` and `FLOW_HOME` as in `.ci/run`.
-  For release 1.1 this has not been run from an empty build folder (above).
+  Run r11-h ran it before the sign-off lanes were added, and one of its sign-offs was killed
+  for memory (above). With the lanes it has not been run end to end.
 
 ## Layout of the repository
 
