@@ -143,8 +143,8 @@ The test command is `.ci/run`, which runs:
 - `make proofs`: the output-cone check and the SBY proofs of the two mutants that the pins
   cannot show, each with its bad case (doc/testplan.rst, Surviving mutants)
 
-A run of `.ci/run` in a clean clone of commit a50b431 with an empty HOME on 15 cores passed all
-seven steps in 11 minutes 27 seconds.
+A run of `.ci/run` in a clean clone of commit 1652e0e with an empty HOME on 15 cores passed all
+seven steps in 13 minutes 5 seconds.
 
 Outside CI:
 
