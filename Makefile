@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 THREADS ?= 8
 
-.PHONY: all bench xcheck proofs ci-bench ci-bench-11 ci-early ci-floorplan clean
+.PHONY: all bench xcheck proofs ci-bench ci-early ci-floorplan clean
 
 all: place
 
@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 -include model/model.mk
 include eco/eco.mk
-include eco/release11.mk
+include tests/reg_bank.mk
 
 bench:
 	signoff run signoff/samoa_roi.toml --only lock,design,bench --out build/signoff/bench
@@ -19,10 +19,6 @@ bench:
 # CONTINUOUS INTEGRATION
 ci-bench:
 	signoff run signoff/samoa_roi.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
-
-# The patched RTL and bench of release 1.1 (eco/release11.mk)
-ci-bench-11: release11-src
-	signoff run signoff/samoa_roi_11.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_11
 
 ci-early: $(BLOCK_BUILD)/place.odb
 	signoff run signoff/samoa_roi.toml --early $(BLOCK_BUILD)/place.odb --out build/signoff/early

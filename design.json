@@ -17,6 +17,7 @@
     "rtl/roi_filter.sv",
     "rtl/output_packer.sv",
     "rtl/reg_port.sv",
+    "rtl/event_timer.sv",
     "rtl/reg_bank.sv",
     "rtl/samoa_roi.sv"
   ],

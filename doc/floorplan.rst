@@ -61,6 +61,12 @@ The pipelining that placement timing asked for brought them to 0.73 mm2, so the 
 1,043 um high and the strip 4.7:1, with a channel of 660 um between the bank rows (run record
 place-pipelined). The tie cells at the SRAM pins and the later RTL added 14,300 um2 and one row.
 
+From release 1.2 the core height is held at release 1.0's 1,050.84 um (``CORE_HEIGHT`` in the
+block's settings), so that the outline and pins, and with them the neighbors' abstract, stay as
+they are. The utilization then follows from the netlist: release 1.1's RTL took 777,514 um2 of
+cells at the floorplan, which fills 52.4% of that core. ``make pins-check`` holds every pin of the
+abstract to release 1.1's.
+
 The die is the core with a margin of 3.84 um (8 sites) at the west and east ends and 3.78 um
 (one row) at the south and north. When the die was the core, the followpin rails and the strap
 via stacks at the core edge reached 0.2 to 0.6 um past it. The margin keeps every shape of the

@@ -156,9 +156,7 @@ build folder of its own:
    make eco-views
 
 ``make eco-views`` runs ``make views`` on the ECO revision's folder with CORE_PERIOD at
-8.5106 ns, which reaches only the SDC. ``make release11-views`` and ``make release11-views-eco``
-do the same for the two revisions of release 1.1, in ``build/samoa_roi_11`` and
-``build/samoa_roi_eco_11``. The build folder records the period that its views were
+8.5106 ns, which reaches only the SDC. The build folder records the period that its views were
 written for and the checksums of the database and GDS that they were written from, so a change
 of either rebuilds them. A whole run takes about three minutes on two threads.
 

@@ -242,8 +242,8 @@ register's value in the core cycle of the write, before the write takes effect.
    * - 0x00
      - ID
      - RO
-     - 0x53520112 (0x53520212)
-     - [31:16] 0x5352, [15:8] revision 0x01 (0x02 from release 1.1), [7:0] ``ROI_COUNT``
+     - 0x53520212
+     - [31:16] 0x5352, [15:8] revision 0x02, [7:0] ``ROI_COUNT``
    * - 0x01
      - CONTROL
      - RW
@@ -315,20 +315,20 @@ register's value in the core cycle of the write, before the write takes effect.
      - GATHER_CONFLICTS
      - RW
      - 0
-     - core cycles that the gather lost to the writer (release 1.1)
+     - core cycles that the gather lost to the writer
    * - 0x1A
      - EVENT_CYCLES_MAX
      - RW
      - 0
-     - [15:0] longest event in core cycles, other bits read 0 (release 1.1)
+     - [15:0] longest event in core cycles, other bits read 0
 
 Counters are 32 bits and wrap. A write loads the written value, and an increment in the same core
 cycle is added to it, so no count is lost. A write of CONTROL takes effect in the next core cycle.
 Status registers read the state of the core cycle in which the read is made. The event stream
 counters (EVENTS_SENT, EVENTS_FLAGGED, HITS_SENT) count a transfer one core cycle after it.
 
-Release 1.1 adds two registers for the qualification of the 117.5 MHz revision. Release 1.0 reads
-0 at both addresses and ignores writes to them.
+GATHER_CONFLICTS and EVENT_CYCLES_MAX serve the qualification of the 117.5 MHz revision. Release
+1.0, whose revision field reads 0x01, reads 0 at both addresses and ignores writes to them.
 
 GATHER_CONFLICTS is a counter with the write rule above. It counts each core cycle in which the
 gather holds at least one readable word of its event among its three look-ahead words and issues
@@ -352,8 +352,8 @@ Resets
 ------
 
 ``rst_n`` clears the whole core domain: the ring and table state, rectangle sets, triggers waiting,
-the output buffer, the counters and CONTROL, and from release 1.1 the lengths of events in
-progress and EVENT_CYCLES_MAX. While it is low and until the next frame boundary,
+the output buffer, the counters and CONTROL, the lengths of events in progress and
+EVENT_CYCLES_MAX. While it is low and until the next frame boundary,
 hits are ignored. Triggers are ignored while it is low. A trigger accepted before the block has
 synchronized gets an out-of-range event. ``evt_valid`` is 0 during the reset. An event that was on the stream ends without
 its trailer, so the event builder must share ``rst_n`` or drop beats until the next header

@@ -374,13 +374,12 @@ Limits and errors
   has not read yet (same place, other lap) or reopens the table of its frame N before the event
   read S. This is the outcome of a long low ``evt_ready``.
 
-Release 1.1 registers
----------------------
+Qualification registers
+-----------------------
 
-Release 1.1 adds GATHER_CONFLICTS and EVENT_CYCLES_MAX (interface note, Registers) for the
-qualification of the 117.5 MHz revision. The frozen RTL stays as it is. The change is a patch
-(``eco/release11.patch``) that make applies to a copy of the RTL and testbench, and it reaches
-both routed revisions as a functional ECO (doc/eco.rst, Release 1.1).
+GATHER_CONFLICTS and EVENT_CYCLES_MAX (interface note, Registers) serve the qualification of the
+117.5 MHz revision. They came into release 1.1 as a functional ECO on the routed databases of
+release 1.0, and from release 1.2 they are part of the RTL.
 
 - Conflict flag. The gather registers, each cycle, that it could issue (walking, window ready, a
   credit in hand, the bound open) and that at least one of the three look-ahead words is ready,

@@ -259,8 +259,8 @@ Both counts include their end cycles in the same way as the specification's read
 cycles 0 to 6 make 7. Every run prints its cycles, events, hits, refusals, register reads and
 flag counts.
 
-Release 1.1 registers
----------------------
+Qualification registers
+-----------------------
 
 Every read of ID (0x53520212), GATHER_CONFLICTS and EVENT_CYCLES_MAX is checked against the model
 in every run, and so is the value that every write returns. The model takes each event's length
@@ -284,9 +284,8 @@ every data beat. Elsewhere the count is bounded by the cycles with an event outs
 - ``resets``: each reset alone among walks. ``workload``: EVENT_CYCLES_MAX equals
   ``FIGURE event_cycles``.
 
-The release 1.1 bench is part of ``eco/release11.patch`` and runs on the patched copy
-(``make release11-bench``, and ``make ci-bench-11`` with coverage and mutants). On it all twelve
-runs pass with bench_event_cycles 2,067 and bench_read_latency_cycles 7. Coverage reached
+These checks came with release 1.1, whose bench ran on a patched copy of the release 1.0 RTL.
+On that copy all twelve runs passed with bench_event_cycles 2,067 and bench_read_latency_cycles 7. Coverage reached
 99.8% of lines and 99.6% of branches, and the mutants of three draws (the default and seeds 2
 and 3) passed both bars, with every mutant that fell in the new logic caught. The new checks
 failed, as they must, on the release 1.0 RTL (ID, and 0 at 0x1A where 2,067 was due), on a timer

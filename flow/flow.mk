@@ -28,7 +28,7 @@ export BLOCK BLOCK_BUILD NUM_CORES PLATFORM_DIR DESIGN_TOP RTL_FILES SYNTH_PARAM
 export TECH_LEF SC_LEF MACRO_LEF SLOW_LIB FAST_LIB MACRO_SLOW_LIB MACRO_FAST_LIB DONT_USE_CELLS
 export TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
 export SYNTH_KEEP_MODULES ABC_CLOCK_PERIOD_IN_PS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_IN_FF
-export CORE_UTILIZATION BANK_GAP BANK_END_CLEARANCE TABLE_GAP TABLE_OFFSET BANK_FRONT_DEPTH BANK_HALO
+export CORE_UTILIZATION CORE_HEIGHT BANK_GAP BANK_END_CLEARANCE TABLE_GAP TABLE_OFFSET BANK_FRONT_DEPTH BANK_HALO
 export PLACE_DENSITY MACROS
 export SYNTH_LIBERTY := $(SLOW_LIB)
 export MACRO_LIBERTY := $(MACRO_SLOW_LIB)
@@ -147,7 +147,7 @@ clock-report: $(BLOCK_BUILD)/final.odb
 # Every stage is built again from the checkout, then the sign-off command and the project's
 # own checks run on the 113 MHz layout, and again on the 117.5 MHz ECO revision that the rounds
 # build from it. A check that fails stands as open when signoff/pending names it.
-SIGNOFF_CHECKS := xcheck scan-shift check-floorplan clock-report
+SIGNOFF_CHECKS := xcheck scan-shift check-floorplan clock-report pins-check pins-check-bad
 ECO_CHECKS := scan-shift-eco xcheck-eco clock-report-eco
 
 define run_checks
@@ -163,23 +163,25 @@ for check in $(1); do \
 done
 endef
 
-# The 113 MHz sign-off, the ECO rounds and the release 1.1 round on the 113 MHz database, which
-# only read that database, run side by side. Once the ECO revision is built, its sign-off and
-# the release 1.1 round on it run side by side too. SIGNOFF_FLAGS=--record adds every run to
-# runs/signoff.csv.
+# The 113 MHz sign-off and the ECO rounds, which only read the 113 MHz database, run side by
+# side, and the ECO revision's sign-off follows its last round. Both revisions are then held to
+# the release bars. SIGNOFF_FLAGS=--record adds every run to runs/signoff.csv first.
 SIGNOFF_FLAGS ?=
 
 # A sign-off run holds 15 to 20 GB while its DRC runs, and four at once ran this machine's
-# 47 GB out (runs/release11-eco.rst, Whole sign-off). The runs therefore queue in two lanes, one
-# for each clock, while the rounds and views still run beside them.
+# 47 GB out. The runs therefore queue in two lanes, one for each clock, while the rounds and
+# views still run beside them.
 SIGNOFF_LANE_113 := flock build/.signoff_lane_113
 SIGNOFF_LANE_117 := flock build/.signoff_lane_117
-.PHONY: signoff-base signoff-revision signoff-revision-checks
+.PHONY: signoff-base signoff-revision signoff-release
 
 signoff:
-	rm -rf $(BLOCK_BUILD) $(ECO_BUILD) $(RELEASE11_SRC) $(RELEASE11_BUILDS)
+	rm -rf $(BLOCK_BUILD) $(ECO_BUILD)
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory --output-sync=target -j 3 signoff-base signoff-revision signoff-release11
+	status=0; \
+	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-base signoff-revision || status=1; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	exit $$status
 
 signoff-base:
 	status=0; \
@@ -191,12 +193,14 @@ signoff-base:
 signoff-revision:
 	status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-revision-checks signoff-release11-eco || status=1; \
-	exit $$status
-
-signoff-revision-checks:
-	status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(call run_checks,$(ECO_CHECKS)); \
 	$(MAKE) --no-print-directory eco-views || status=1; \
+	exit $$status
+
+signoff-release:
+	status=0; \
+	$(SIGNOFF_LANE_113) signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) --release --out build/signoff/$(BLOCK)_release || status=1; \
+	$(SIGNOFF_LANE_117) signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_CORES) --release -D block_build=$(BLOCK_BUILD) \
+	  -D eco_start=$(ECO_START) -D eco_build=$(ECO_BUILD) --out build/signoff/$(BLOCK)_eco_release || status=1; \
 	exit $$status

@@ -78,3 +78,18 @@ $(BLOCK_BUILD)/views_check.log: $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LAYO
 	  $(OPENROAD) -log $(BLOCK_BUILD)/views_check_shift.log flow/lib/views_check_shift.tcl
 	cat $(BLOCK_BUILD)/views_check_netlist.log $(BLOCK_BUILD)/views_check_block.log \
 	  $(BLOCK_BUILD)/views_check_shift.log > $@
+
+# PINS AGAINST RELEASE 1.1
+# The neighbors' abstract must not change, so the outline and every pin shape of the abstract
+# must equal release 1.1's. The bad case moves one pin by a track and must fail.
+.PHONY: pins-check pins-check-bad
+
+pins-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	python3 scripts/lef_pins.py $< > $(BLOCK_BUILD)/pins.txt
+	grep -v '^#' tests/cases/release11_pins.txt | diff - $(BLOCK_BUILD)/pins.txt
+
+pins-check-bad: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	sed '0,/RECT  2389.34 0 2389.54 0.72/s//RECT  2389.82 0 2390.02 0.72/' $< > $(BLOCK_BUILD)/pins_bad.lef
+	python3 scripts/lef_pins.py $(BLOCK_BUILD)/pins_bad.lef > $(BLOCK_BUILD)/pins_bad.txt
+	! grep -v '^#' tests/cases/release11_pins.txt | diff - $(BLOCK_BUILD)/pins_bad.txt > $(BLOCK_BUILD)/pins_bad.diff
+	grep -q "PIN clk INPUT Metal2 2389.82" $(BLOCK_BUILD)/pins_bad.diff

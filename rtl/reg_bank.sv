@@ -36,7 +36,11 @@ module reg_bank
   input  logic                      count_trigger_refused,
   input  logic                      count_event_sent,
   input  logic                      count_event_flagged,
-  input  logic [1:0]                count_hits_sent
+  input  logic [1:0]                count_hits_sent,
+  input  logic                      count_gather_conflict,
+
+  // EVENT LENGTH
+  input  logic                      trigger_queued
 );
 
   // REGISTER MAP
@@ -47,24 +51,28 @@ module reg_bank
   localparam logic [7:0] ADDRESS_SCRATCH = 8'h04;
   localparam logic [7:0] ADDRESS_COUNTERS = 8'h10;   // HITS_WRITTEN, then one a counter
   localparam int COUNTERS = 9;
+  localparam logic [7:0] ADDRESS_GATHER_CONFLICTS = 8'h19;
+  localparam logic [7:0] ADDRESS_EVENT_CYCLES_MAX = 8'h1a;
 
-  localparam logic [31:0] ID = {16'h5352, 8'h01, 8'(ROI_COUNT)};
+  localparam logic [31:0] ID = {16'h5352, 8'h02, 8'(ROI_COUNT)};
 
   // ACCESS
   // The access is decoded in the first cycle of a synchronized request and made in the next,
   // and the acknowledge rises with the read data at the end of it. Every rising edge of the
   // request makes exactly one access. The command stays in its holding registers until the
   // acknowledge is seen, so the decode needs no copy of it.
-  localparam int SELECTS = COUNTERS + 2;
+  localparam int SELECTS = COUNTERS + 4;
   localparam int SELECT_CONTROL = COUNTERS;
   localparam int SELECT_SCRATCH = COUNTERS + 1;
+  localparam int SELECT_CONFLICTS = COUNTERS + 2;
+  localparam int SELECT_EVENT_MAX = COUNTERS + 3;
 
   logic               request_synced;
   logic               request_seen;       // request_synced one cycle late
   logic               access;             // first cycle of a request
   logic [SELECTS-1:0] write_decode;
   logic               access_made;
-  logic [SELECTS-1:0] write_select;       // counters, then CONTROL and SCRATCH
+  logic [SELECTS-1:0] write_select;       // counters, CONTROL, SCRATCH, then the release 1.1 registers
 
   sync_cell u_request_sync (
     .clk   (clk),
@@ -81,6 +89,8 @@ module reg_bank
     end
     write_decode[SELECT_CONTROL] = command_address == ADDRESS_CONTROL;
     write_decode[SELECT_SCRATCH] = command_address == ADDRESS_SCRATCH;
+    write_decode[SELECT_CONFLICTS] = command_address == ADDRESS_GATHER_CONFLICTS;
+    write_decode[SELECT_EVENT_MAX] = command_address == ADDRESS_EVENT_CYCLES_MAX;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,6 +182,42 @@ module reg_bank
     end
   end
 
+  // GATHER CONFLICTS
+  // The same write rule and split carry as the counters above.
+  logic [31:0] conflict_count;
+  logic        conflict_carry;
+  logic [15:0] conflict_low_base;
+  logic [16:0] conflict_low_sum;
+  logic [15:0] conflict_high_next;
+
+  assign conflict_low_base = write_select[SELECT_CONFLICTS] ? command_wdata[15:0] : conflict_count[15:0];
+  assign conflict_low_sum = {1'b0, conflict_low_base} + 17'(count_gather_conflict);
+  assign conflict_high_next = write_select[SELECT_CONFLICTS] ? command_wdata[31:16]
+                                                             : conflict_count[31:16] + 16'(conflict_carry);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      conflict_count <= '0;
+      conflict_carry <= 1'b0;
+    end else begin
+      conflict_count <= {conflict_high_next, conflict_low_sum[15:0]};
+      conflict_carry <= conflict_low_sum[16];
+    end
+  end
+
+  // EVENT LENGTH
+  logic [15:0] event_cycles_max;
+
+  event_timer u_event_timer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .trigger_queued (trigger_queued),
+    .event_sent     (count_event_sent),
+    .write          (write_select[SELECT_EVENT_MAX]),
+    .wdata          (command_wdata[15:0]),
+    .longest        (event_cycles_max)
+  );
+
   // STATUS WORDS
   logic [31:0] status;
   logic [31:0] row_pointer_word;
@@ -202,6 +248,7 @@ module reg_bank
       ADDRESS_STATUS:      read_value = status;
       ADDRESS_ROW_POINTER: read_value = row_pointer_word;
       ADDRESS_SCRATCH:     read_value = scratch;
+      ADDRESS_EVENT_CYCLES_MAX: read_value = {16'd0, event_cycles_max};
       default:             read_value = '0;
     endcase
     read_carry = 1'b0;
@@ -210,6 +257,10 @@ module reg_bank
         read_value = counter[index];
         read_carry = carry[index];
       end
+    end
+    if (command_address == ADDRESS_GATHER_CONFLICTS) begin
+      read_value = conflict_count;
+      read_carry = conflict_carry;
     end
   end
 

@@ -249,6 +249,8 @@ module samoa_roi
   // STITCH GATHER
   event_word_t gather_word;
   logic [1:0]  credit_return;
+  logic        count_gather_conflict;
+  logic        trigger_queued;
 
   stitch_gather u_stitch_gather (
     .clk                (clk),
@@ -269,7 +271,9 @@ module samoa_roi
     .read_request       (read_request),
     .return_bus         (return_bus),
     .credit_return      (credit_return),
-    .gather_word        (gather_word)
+    .gather_word        (gather_word),
+    .count_gather_conflict (count_gather_conflict),
+    .trigger_queued        (trigger_queued)
   );
 
   // ROI FILTER
@@ -364,7 +368,9 @@ module samoa_roi
     .count_trigger_refused  (count_trigger_refused),
     .count_event_sent       (count_event_sent),
     .count_event_flagged    (count_event_flagged),
-    .count_hits_sent        (count_hits_sent)
+    .count_hits_sent        (count_hits_sent),
+    .count_gather_conflict  (count_gather_conflict),
+    .trigger_queued         (trigger_queued)
   );
 
 endmodule

@@ -30,7 +30,11 @@ module stitch_gather
 
   // EVENT WORDS
   input  logic [1:0]                credit_return,
-  output event_word_t               gather_word
+  output event_word_t               gather_word,
+
+  // RELEASE 1.1 REGISTERS
+  output logic                      count_gather_conflict,
+  output logic                      trigger_queued
 );
 
   // RECORDS
@@ -712,6 +716,24 @@ module stitch_gather
   // A read issued in the cycle in which the writer laps slot 0 is dropped before it reaches the
   // bank, and the event ends there. This keeps the overwrite compare out of the issue decision.
   assign issue_kept = issue & ~ring_lost;
+
+  // CONFLICTS
+  // The writer takes the bank of every readable slot, so the gather loses the cycle.
+  logic gather_conflict;
+
+  assign gather_conflict = issue_open & (|slot_ready) & ~issue;
+
+  // The event timer takes a trigger as it enters the queue, from a register of its own, so that
+  // the set store's trigger register keeps its name in the netlist.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_gather_conflict <= 1'b0;
+      trigger_queued <= 1'b0;
+    end else begin
+      count_gather_conflict <= gather_conflict;
+      trigger_queued <= trigger.valid;
+    end
+  end
 
   // A slot 0 word without its high hit is read again for it later. A slot 0 word with its high
   // hit in the bound is always ready, so the window moves on without waiting for slot_ready.

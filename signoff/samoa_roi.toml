@@ -49,3 +49,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and the chains stitched after placement, with scan_en at 0 in functional mode"
+
+# RELEASE 1.2 GOALS
+# Power on the workload at least 15% below release 1.1's 70.8 mW at this clock (run r11-h),
+# and no more cell area than release 1.1's 940,287 um2 at this clock.
+[[goal]]
+figure = "power_mw"
+max = 60.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 940287

@@ -70,6 +70,11 @@ figure = "touched_fraction"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max = 0.04
 
+# Power on the workload at least 15% below release 1.1's 72.7 mW at this clock (run r11-h).
+[[goal]]
+figure = "power_mw"
+max = 61.8
+
 # The workload runs at the revision's period, so that power and IR drop are judged at it.
 [power]
 workload = "test=workload +period_ns=8.5106"

@@ -25,8 +25,9 @@ package samoa_roi_ref;
   localparam bit [7:0] REG_ROW_POINTER = 8'h03;
   localparam bit [7:0] REG_SCRATCH = 8'h04;
   localparam bit [7:0] REG_COUNTERS = 8'h10;
-  localparam int COUNTERS = 9;
-  localparam bit [31:0] ID_VALUE = 32'h5352_0112;
+  localparam int COUNTERS = 10;
+  localparam bit [7:0] REG_EVENT_CYCLES_MAX = 8'h1A;
+  localparam bit [31:0] ID_VALUE = 32'h5352_0212;
 
   localparam int HITS_WRITTEN = 0;
   localparam int HITS_TRUNCATED = 1;
@@ -37,12 +38,34 @@ package samoa_roi_ref;
   localparam int EVENTS_SENT = 6;
   localparam int EVENTS_FLAGGED = 7;
   localparam int HITS_SENT = 8;
+  localparam int GATHER_CONFLICTS = 9;
 
   // The block sees the pins a few cycles late (link registers, writer stages, trigger pipeline,
   // status registers), so every window that compares the model with the block reaches this far back.
   localparam int LAG = 24;
   localparam int HISTORY = 64;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  // Front-end latency of the specification: trigger's last beat at the pins to the first read presented.
+  localparam int FRONT_END_CYCLES = 10;
+
+  // Read path of the specification: a word read in cycle 0 is back at the gather in cycle 2 and
+  // on evt_data in cycle 6.
+  localparam int RETURN_CYCLES = 2;
+  localparam int BEAT_CYCLES = 6;
+
+  // Writer pipeline of the specification: a word whose last hit is at the pins in cycle p is
+  // written in cycle p + 3, and a group's table entry in cycle p + 4 after its last marker.
+  localparam int WRITE_CYCLES = 3;
+  localparam int ENTRY_CYCLES = 4;
+  localparam int BANKS = 12;
+
+  localparam longint LENGTH_LIMIT = 65535;
+
+  // Register timing of the release 1.1 registers. A length is taken three core cycles after its
+  // trailer's transfer. A conflict is flagged in the next cycle and counted in the one after.
+  localparam int TAKE_CYCLES = 3;
+  localparam int CONFLICT_CYCLES = 2;
 
   // FATES OF A TRIGGER
   localparam int FATE_OPEN = 0;
@@ -241,6 +264,65 @@ package samoa_roi_ref;
     endfunction
   endclass
 
+  // WALK OF ONE EVENT AROUND THE WRITER
+  // The gather keeps the oldest unread word and the two after it, and reads the oldest of them
+  // whose bank the writer leaves free. A cycle in which the writer takes the bank of every
+  // readable word is a conflict. Words are counted from the event's start word.
+  class roi_walk;
+    roi_trigger trigger;
+    longint first_cycle;           // first read presented
+    longint start_word;            // word of the event's first hit, counted from reset
+    int words;
+    int oldest;
+    bit read[$];
+    longint read_cycle[$];
+    bit done;
+
+    function new(roi_trigger trigger, longint first_cycle, longint start_word, int words);
+      this.trigger = trigger;
+      this.first_cycle = first_cycle;
+      this.start_word = start_word;
+      this.words = words;
+      oldest = 0;
+      done = words == 0;
+      repeat (words) begin
+        read.push_back(0);
+        read_cycle.push_back(NEVER);
+      end
+    endfunction
+
+    function int bank(int word);
+      return int'((start_word + word) % BANKS);
+    endfunction
+
+    // One cycle of the walk against the banks the writer takes in it. True on a conflict.
+    function bit step(longint cycle, bit [BANKS-1:0] taken);
+      if (done || cycle < first_cycle) return 0;
+      for (int word = oldest; word < oldest + 3 && word < words; word++) begin
+        if (read[word] || taken[bank(word)]) continue;
+        read[word] = 1;
+        read_cycle[word] = cycle;
+        while (oldest < words && read[oldest]) oldest++;
+        done = oldest == words;
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // Cycles of the data beats: words leave the reorder stage in ring order, one a cycle.
+    function void beat_cycles(ref longint beats[$]);
+      longint out;
+      beats.delete();
+      out = 0;
+      for (int word = 0; word < words; word++) begin
+        longint back;
+        back = read_cycle[word] + RETURN_CYCLES;
+        out = (word == 0 || back > out + 1) ? back : out + 1;
+        beats.push_back(out + BEAT_CYCLES - RETURN_CYCLES);
+      end
+    endfunction
+  endclass
+
   // REFERENCE MODEL
   class roi_model;
 
@@ -291,6 +373,38 @@ package samoa_roi_ref;
     longint reset_cycle;
     longint last_cycle;
 
+    // EVENT LENGTHS
+    longint take_cycles[$];        // core cycle in which EVENT_CYCLES_MAX takes each length
+    longint take_lengths[$];
+    bit longest_written;
+    longint longest_base;          // value that every cycle of the last write gives
+    longint longest_writes[$];     // core cycles in which the last write may have been made
+    longint longest_pinned[$];
+    bit longest_unknown;
+
+    // BANKS THE WRITER TAKES, BY CORE CYCLE
+    longint link_now;
+    longint bank_cycle[8];
+    bit [BANKS-1:0] bank_taken[8];
+    bit bank_unknown[8];
+    longint close_cycles[$];       // pin cycles of the last markers of groups
+
+    // GATHER CONFLICTS
+    // Outside a walk that the model follows, every cycle with an event outstanding may be a
+    // conflict, so GATHER_CONFLICTS is bounded by the exact count and that count.
+    bit walks_followed;            // events of triggers sent from now on are walked
+    roi_walk walk;
+    longint conflicts_known;
+    longint walks_done;
+    longint triggers_complete;
+    longint refused_since_reset;
+    longint beat_cycles_seen[$];
+    longint conflicts_cut_low;     // counts at the cycle of the last write
+    longint conflicts_cut_high;
+    longint conflicts_first;       // first and last cycle in which the last write may have been made
+    longint conflicts_last;
+    longint write_conflicts;       // conflicts known to lie in the window of the last write
+
     // LOG OF FINDINGS
     string errors[$];
     int events_checked;
@@ -310,6 +424,8 @@ package samoa_roi_ref;
       reads_checked = 0;
       foreach (flag_counts[flag]) flag_counts[flag] = 0;
       event_cycles_max = 0;
+      walks_followed = 0;
+      walks_done = 0;
       core_reset(0);
       scratch_values.delete();
       scratch_values.push_back(32'h0);
@@ -364,6 +480,44 @@ package samoa_roi_ref;
       last_cycle = cycle;
       status_history.clear(cycle, 32'h0);
       pointer_history.clear(cycle, 32'h0);
+      take_cycles.delete();
+      take_lengths.delete();
+      longest_written = 0;
+      longest_unknown = 0;
+      longest_base = 0;
+      longest_writes.delete();
+      longest_writes.push_back(cycle);
+      foreach (bank_cycle[slot]) begin
+        bank_cycle[slot] = -1;
+        bank_taken[slot] = '0;
+        bank_unknown[slot] = 0;
+      end
+      close_cycles.delete();
+      walk = null;
+      conflicts_known = 0;
+      triggers_complete = 0;
+      refused_since_reset = 0;
+      beat_cycles_seen.delete();
+    endfunction
+
+    // WRITER BANKS
+    function void writer_takes(longint cycle, int bank, bit unknown);
+      int slot;
+      slot = int'(cycle % 8);
+      if (bank_cycle[slot] != cycle) begin
+        bank_cycle[slot] = cycle;
+        bank_taken[slot] = '0;
+        bank_unknown[slot] = 0;
+      end
+      if (unknown) bank_unknown[slot] = 1;
+      else bank_taken[slot][bank] = 1;
+    endfunction
+
+    function bit [BANKS-1:0] banks_taken(longint cycle, output bit unknown);
+      int slot;
+      slot = int'(cycle % 8);
+      unknown = bank_cycle[slot] == cycle && bank_unknown[slot];
+      return bank_cycle[slot] == cycle ? bank_taken[slot] : '0;
     endfunction
 
     // STATE WORDS
@@ -451,6 +605,8 @@ package samoa_roi_ref;
     // The next stored frame starts at the end of the last closed group, so the places of the hits in the
     // open group are used again. Those hits still count as written.
     function void damage(longint cycle);
+      writer_takes(cycle + WRITE_CYCLES, 0, 1);
+      writer_takes(cycle + ENTRY_CYCLES, 0, 1);
       current.damaged = 1;
       current.damage_cycle = cycle;
       address = current.start + current.group_start(current.closed);
@@ -460,6 +616,14 @@ package samoa_roi_ref;
     endfunction
 
     function void close_group(longint cycle);
+      // A held hit is written as a half-word at the close, in a cycle that the specification does
+      // not give, so the writer's banks are unknown around it.
+      if (held_hit) begin
+        writer_takes(cycle + WRITE_CYCLES, 0, 1);
+        writer_takes(cycle + ENTRY_CYCLES, 0, 1);
+      end
+      close_cycles.push_back(cycle);
+      if (close_cycles.size() > 16) void'(close_cycles.pop_front());
       current.group_end[open_group] = current.hits.size();
       current.close_cycle[open_group] = cycle;
       current.closed = open_group + 1;
@@ -479,6 +643,7 @@ package samoa_roi_ref;
         current.hits.push_back(word);
         address++;
         held_hit = (address % 2) != 0;
+        if (!held_hit) writer_takes(link_now + WRITE_CYCLES, int'((address / 2 - 1) % BANKS), 0);
         counts[HITS_WRITTEN]++;
       end else begin
         counts[HITS_TRUNCATED]++;
@@ -489,6 +654,7 @@ package samoa_roi_ref;
 
     // Words sampled by the block at the end of one cycle, links in order 0 to 3.
     function void link_cycle(longint cycle, bit [LINKS-1:0] valid, bit [LINKS-1:0][31:0] word);
+      link_now = cycle;
       for (int link = 0; link < LINKS; link++) begin
         if (!valid[link]) continue;
         if (frame_open) begin
@@ -565,14 +731,107 @@ package samoa_roi_ref;
       assembling.last_cycle = cycle;
       if (last) begin
         assembling.complete = 1;
+        triggers_complete++;
+        if (walks_followed) follow_walk(assembling, cycle);
         assembling = null;
       end
+    endfunction
+
+    function longint outstanding_events();
+      return triggers_complete - counts[EVENTS_SENT] - refused_since_reset;
+    endfunction
+
+    // WALKS THAT THE MODEL FOLLOWS
+    // The walk is followed cycle by cycle only where nothing but the writer can cost a read: the
+    // event alone, its frames complete, every hit kept, both ends on whole words, no table entry
+    // written before its first read, and evt_ready high (checked by the bench). T must be 0, the
+    // front end that the specification's first read rests on.
+    function void follow_walk(roi_trigger trigger, longint cycle);
+      string verdict;
+      bit [31:0] hits[$];
+      int minimum;
+      bit link_error;
+      bit link_error_either;
+      bit truncated;
+      bit overwrite_allowed;
+      roi_frame first;
+      longint start;
+      string prefix;
+      prefix = $sformatf("walk of trigger %0d (frame %0d, group %0d)", trigger.number, trigger.frame, trigger.group);
+      if (walk != null || event_trigger != null || outstanding_events() != 1) begin
+        error($sformatf("%s: another event is outstanding", prefix));
+        return;
+      end
+      if (!trigger.synced || trigger.group != 0) begin
+        error($sformatf("%s: T is not 0 or the writer is not synchronized", prefix));
+        return;
+      end
+      expected_range(trigger, verdict, hits, minimum, link_error, link_error_either, truncated, overwrite_allowed);
+      if (verdict != "" || link_error || link_error_either || truncated || overwrite_allowed) begin
+        error($sformatf("%s: range not stored in full (%s)", prefix, verdict));
+        return;
+      end
+      if (trigger.rectangles.size() != 1 || trigger.rectangles[0] != {10'd0, 10'd767, 8'd0, 8'd255}) begin
+        error($sformatf("%s: not every hit is kept", prefix));
+        return;
+      end
+      first = frame_by_number(trigger.frame_number);
+      start = first.start + first.group_start(int'(trigger.group));
+      if (start % 2 != 0 || hits.size() % 2 != 0 || hits.size() == 0) begin
+        error($sformatf("%s: %0d hits from address %0d, not whole words", prefix, hits.size(), start));
+        return;
+      end
+      walk = new(trigger, cycle + FRONT_END_CYCLES, start / 2, hits.size() / 2);
+    endfunction
+
+    function void walk_cycle(longint cycle);
+      bit unknown;
+      bit [BANKS-1:0] taken;
+      string prefix;
+      prefix = $sformatf("walk of trigger %0d", walk.trigger.number);
+      if (cycle == walk.first_cycle) begin
+        foreach (close_cycles[index]) begin
+          longint entry;
+          entry = close_cycles[index] + ENTRY_CYCLES;
+          if (entry >= walk.trigger.header_cycle && entry <= cycle)
+            error($sformatf("%s: table entry written in cycle %0d before the first read", prefix, entry));
+        end
+      end
+      taken = banks_taken(cycle, unknown);
+      if (unknown) error($sformatf("%s: the writer's banks in cycle %0d are not known", prefix, cycle));
+      if (walk.step(cycle, taken)) begin
+        conflicts_known++;
+        counts[GATHER_CONFLICTS]++;
+      end
+    endfunction
+
+    // The data beats of a followed walk against the cycles that the walk gives them.
+    function void walk_beats(string prefix);
+      longint beats[$];
+      if (!walk.done) begin
+        error($sformatf("%s: trailer before the walk read its %0d words", prefix, walk.words));
+        return;
+      end
+      walk.beat_cycles(beats);
+      if (beats.size() != beat_cycles_seen.size()) begin
+        error($sformatf("%s: %0d data beats, the walk gives %0d", prefix, beat_cycles_seen.size(), beats.size()));
+        return;
+      end
+      foreach (beats[index]) begin
+        if (beats[index] != beat_cycles_seen[index]) begin
+          error($sformatf("%s: data beat %0d in cycle %0d, the walk from cycle %0d gives %0d", prefix, index,
+                          beat_cycles_seen[index], walk.first_cycle, beats[index]));
+          return;
+        end
+      end
+      walks_done++;
     endfunction
 
     // A trigger left without an event: check that a refusal was allowed.
     function void refuse(roi_trigger trigger);
       trigger.fate = FATE_REFUSED;
       refused_checked++;
+      refused_since_reset++;
       if (outstanding(trigger, 1) < SETS && !enable_may_be(0, trigger.header_cycle))
         error($sformatf("trigger %0d refused with %0d events outstanding and triggers enabled",
                         trigger.number, outstanding(trigger, 1)));
@@ -753,6 +1012,7 @@ package samoa_roi_ref;
         error($sformatf("trigger %0d accepted while triggers were disabled", number));
       event_hits.delete();
       event_beats = 0;
+      beat_cycles_seen.delete();
       if (beat[61:60] != 2'b00 || beat[25:0] != '0)
         error($sformatf("trigger %0d: header %h has reserved bits set", number, beat));
       if (beat[43:40] != event_trigger.frame || beat[39:32] != event_trigger.group
@@ -769,6 +1029,7 @@ package samoa_roi_ref;
       event_hits.push_back(beat[31:0]);
       event_hits.push_back(beat[63:32]);
       event_beats++;
+      beat_cycles_seen.push_back(cycle);
       counts[HITS_SENT] += 2;
     endfunction
 
@@ -797,12 +1058,19 @@ package samoa_roi_ref;
       trigger.hits_out = int'(beat[45:32]);
       trigger.flags_out = beat[4:0];
       if (cycle - trigger.last_cycle > event_cycles_max) event_cycles_max = cycle - trigger.last_cycle;
+      take_cycles.push_back(cycle + TAKE_CYCLES);
+      take_lengths.push_back(cycle - trigger.last_cycle > LENGTH_LIMIT ? LENGTH_LIMIT : cycle - trigger.last_cycle);
       count = beat[45:32];
       flags = beat[4:0];
       counts[EVENTS_SENT]++;
       if (flags != 0) counts[EVENTS_FLAGGED]++;
       prefix = $sformatf("trigger %0d (frame %0d, group %0d)", trigger.number, trigger.frame, trigger.group);
       events_checked++;
+      if (walk != null && walk.trigger == trigger) begin
+        if (flags != 0) error($sformatf("%s: followed walk ends with flags %b", prefix, flags));
+        else walk_beats(prefix);
+        walk = null;
+      end
       foreach (flag_counts[flag]) if (flags[flag]) flag_counts[flag]++;
 
       // Trailer format and hit count against the data beats
@@ -913,6 +1181,11 @@ package samoa_roi_ref;
     // Per-cycle bookkeeping, after every pin event of the cycle.
     function void end_cycle(longint cycle);
       int slot;
+      if (walk != null) begin
+        if (!walk.done && cycle >= walk.first_cycle) walk_cycle(cycle);
+      end else if (outstanding_events() > 0) begin
+        counts[GATHER_CONFLICTS]++;
+      end
       slot = int'(cycle % HISTORY);
       foreach (counts[counter]) begin
         high_history[counter][slot] = counts[counter];
@@ -920,6 +1193,7 @@ package samoa_roi_ref;
       end
       if (held_hit) low_history[HITS_WRITTEN][slot] = counts[HITS_WRITTEN] - 1;
       if (event_trigger != null && event_beats > 0) low_history[HITS_SENT][slot] = counts[HITS_SENT] - 1;
+      low_history[GATHER_CONFLICTS][slot] = conflicts_known;
       last_cycle = cycle;
     endfunction
 
@@ -973,6 +1247,19 @@ package samoa_roi_ref;
       end else if (register_address == REG_SCRATCH) begin
         scratch_values.delete();
         scratch_values.push_back(value);
+      end else if (register_address == REG_COUNTERS + 8'(GATHER_CONFLICTS)) begin
+        longint low;
+        longint high;
+        longint known_before;
+        written[GATHER_CONFLICTS] = 1;
+        unknown[GATHER_CONFLICTS] = 0;
+        written_value[GATHER_CONFLICTS] = value;
+        if (!conflicts_at(conflicts_last - CONFLICT_CYCLES, conflicts_cut_low, high)
+            || !conflicts_at(conflicts_first - CONFLICT_CYCLES, low, conflicts_cut_high))
+          unknown[GATHER_CONFLICTS] = 1;
+        void'(conflicts_at(requested - CONFLICT_CYCLES, known_before, high));
+        void'(conflicts_at(acknowledged - CONFLICT_CYCLES, low, high));
+        write_conflicts = low - known_before;
       end else if (register_address >= REG_COUNTERS && register_address < REG_COUNTERS + COUNTERS) begin
         counter = int'(register_address - REG_COUNTERS);
         written[counter] = 1;
@@ -980,6 +1267,14 @@ package samoa_roi_ref;
         written_value[counter] = value;
         anchor_low[counter] = request_low[counter];
         anchor_high[counter] = count_high(counter, acknowledged);
+      end else if (register_address == REG_EVENT_CYCLES_MAX) begin
+        longest_written = 1;
+        longest_unknown = 0;
+        longest_base = value[15:0];
+        longest_writes = longest_pinned;
+        if (longest_writes.size() == 0)
+          for (longint write = requested; write <= acknowledged; write++) longest_writes.push_back(write);
+        longest_fold(requested);
       end
     endfunction
 
@@ -991,6 +1286,146 @@ package samoa_roi_ref;
       end else if (register_address == REG_SCRATCH) scratch_values.push_back(value);
       else if (register_address >= REG_COUNTERS && register_address < REG_COUNTERS + COUNTERS)
         unknown[int'(register_address - REG_COUNTERS)] = 1;
+      else if (register_address == REG_EVENT_CYCLES_MAX) longest_unknown = 1;
+    endfunction
+
+    // EVENT_CYCLES_MAX
+    // A write in cycle w loads its value, and the register takes every length taken in cycles w
+    // and after. An access in cycle t sees the lengths taken before t.
+    function longint longest_value(longint write_cycle, longint cycle);
+      longint value;
+      value = longest_base;
+      foreach (take_cycles[index]) begin
+        if (take_cycles[index] >= cycle) break;
+        if (longest_written && take_cycles[index] < write_cycle) continue;
+        if (take_lengths[index] > value) value = take_lengths[index];
+      end
+      return value;
+    endfunction
+
+    // Every value the register can show in a cycle, over the cycles of the last write
+    function void longest_values(longint cycle, ref bit [15:0] values[$]);
+      foreach (longest_writes[index]) begin
+        bit [15:0] value;
+        if (longest_written && longest_writes[index] >= cycle) continue;
+        value = 16'(longest_value(longest_writes[index], cycle));
+        if (!(value inside {values})) values.push_back(value);
+        if (!longest_written) break;
+      end
+    endfunction
+
+    // No access to come starts before the given cycle, so the lengths taken before it are merged
+    // into the base value where every cycle of the last write sees them, and dropped where none does.
+    function void longest_fold(longint first);
+      longint cycles[$];
+      longint lengths[$];
+      foreach (take_cycles[index]) begin
+        if (take_cycles[index] < first && (!longest_written || take_cycles[index] >= longest_writes[$])) begin
+          if (take_lengths[index] > longest_base) longest_base = take_lengths[index];
+        end else if (take_cycles[index] >= first || take_cycles[index] >= longest_writes[0]) begin
+          cycles.push_back(take_cycles[index]);
+          lengths.push_back(take_lengths[index]);
+        end
+      end
+      take_cycles = cycles;
+      take_lengths = lengths;
+    endfunction
+
+    function string value_list(bit [15:0] values[$]);
+      string text;
+      text = "";
+      foreach (values[index]) text = {text, $sformatf(" %0d", values[index])};
+      return text;
+    endfunction
+
+    // The returned value keeps the cycles of the access in which the register held it.
+    function string longest_returned(bit [31:0] value, longint requested, longint acknowledged);
+      bit [15:0] values[$];
+      longest_pinned.delete();
+      if (longest_unknown) return "";
+      longest_fold(requested);
+      for (longint cycle = requested; cycle <= acknowledged; cycle++) begin
+        bit [15:0] held[$];
+        longest_values(cycle, held);
+        if (value[31:16] == 0 && value[15:0] inside {held}) longest_pinned.push_back(cycle);
+        foreach (held[index]) if (!(held[index] inside {values})) values.push_back(held[index]);
+      end
+      if (longest_pinned.size() == 0)
+        return $sformatf("EVENT_CYCLES_MAX write in cycles %0d to %0d returned %0d (%h), expected one of:%s",
+                         requested, acknowledged, value[15:0], value, value_list(values));
+      return "";
+    endfunction
+
+    // GATHER_CONFLICTS
+    // Known and possible conflicts up to the end of a cycle, counted from the core reset. False
+    // where the history no longer holds the cycle.
+    function bit conflicts_at(longint cycle, output longint low, output longint high);
+      low = 0;
+      high = 0;
+      if (cycle < reset_cycle) return 1;
+      if (cycle > last_cycle) begin
+        low = conflicts_known;
+        high = counts[GATHER_CONFLICTS];
+        return 1;
+      end
+      if (cycle <= last_cycle - HISTORY) return 0;
+      low = low_history[GATHER_CONFLICTS][int'(cycle % HISTORY)];
+      high = high_history[GATHER_CONFLICTS][int'(cycle % HISTORY)];
+      return 1;
+    endfunction
+
+    // Least and greatest value in a cycle. Between two cycles the count grows by at least the
+    // conflicts known and at most the cycles that may hold one.
+    function bit conflicts_value(longint first, longint last, output longint least, output longint most);
+      longint low;
+      longint high;
+      longint unused;
+      least = 0;
+      most = 0;
+      if (unknown[GATHER_CONFLICTS]) return 0;
+      if (!conflicts_at(first - CONFLICT_CYCLES, low, unused) || !conflicts_at(last - CONFLICT_CYCLES, unused, high))
+        return 0;
+      least = low;
+      most = high;
+      if (written[GATHER_CONFLICTS]) begin
+        least = longint'(written_value[GATHER_CONFLICTS]) + low - conflicts_cut_low;
+        most = longint'(written_value[GATHER_CONFLICTS]) + high - conflicts_cut_high;
+      end
+      if (most < least) most = least;
+      return 1;
+    endfunction
+
+    function string conflicts_returned(bit [31:0] value, longint requested, longint acknowledged);
+      longint least;
+      longint most;
+      conflicts_first = requested;
+      conflicts_last = acknowledged;
+      if (unknown[GATHER_CONFLICTS]) return "";
+      conflicts_first = NEVER;
+      for (longint cycle = requested; cycle <= acknowledged; cycle++) begin
+        if (!conflicts_value(cycle, cycle, least, most) || 32'(value - 32'(least)) <= 32'(most - least)) begin
+          if (conflicts_first == NEVER) conflicts_first = cycle;
+          conflicts_last = cycle;
+        end
+      end
+      if (conflicts_first != NEVER) return "";
+      conflicts_first = requested;
+      void'(conflicts_value(requested, acknowledged, least, most));
+      return $sformatf("GATHER_CONFLICTS write in cycles %0d to %0d returned %0d, expected %0d to %0d",
+                       requested, acknowledged, value, 32'(least), 32'(most));
+    endfunction
+
+    // A write returns the register as it was in the core cycle of the write. For the release 1.1
+    // registers the value also tells which cycles of the access the write can have been made in.
+    function string write_returned(bit [7:0] register_address, bit [31:0] value, longint requested,
+                                   longint acknowledged);
+      string finding;
+      if (register_address == REG_EVENT_CYCLES_MAX) return longest_returned(value, requested, acknowledged);
+      if (register_address == REG_COUNTERS + 8'(GATHER_CONFLICTS))
+        return conflicts_returned(value, requested, acknowledged);
+      if (register_address == REG_CONTROL || register_address == REG_SCRATCH) return "";
+      finding = check_read(register_address, value, requested, acknowledged);
+      return finding == "" ? "" : {"write returned: ", finding};
     endfunction
 
     // Reads that meet a core reset are judged by the bench itself.
@@ -1061,13 +1496,23 @@ package samoa_roi_ref;
         if (unknown[counter]) return "";
         least = request_low[counter];
         most = count_high(counter, acknowledged);
-        if (written[counter]) begin
+        if (counter == GATHER_CONFLICTS) begin
+          if (!conflicts_value(requested, acknowledged, least, most)) return "";
+        end else if (written[counter]) begin
           least = longint'(written_value[counter]) + least - anchor_high[counter];
           most = longint'(written_value[counter]) + most - anchor_low[counter];
         end
         if (most < least) most = least;
         if (32'(value - 32'(least)) > 32'(most - least))
           return $sformatf("%s read %0d, expected %0d to %0d", name, value, 32'(least), 32'(most));
+      end else if (register_address == REG_EVENT_CYCLES_MAX) begin
+        bit [15:0] values[$];
+        if (longest_unknown) return "";
+        longest_fold(requested);
+        for (longint cycle = requested; cycle <= acknowledged; cycle++) longest_values(cycle, values);
+        if (value[31:16] != 0 || !(value[15:0] inside {values}))
+          return $sformatf("%s read %0d (%h) in cycles %0d to %0d, expected one of:%s", name, value[15:0], value,
+                           requested, acknowledged, value_list(values));
       end else begin
         if (value != 0) return $sformatf("%s (unmapped) read %h, expected 0", name, value);
       end

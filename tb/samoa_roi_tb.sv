@@ -4,9 +4,6 @@ module samoa_roi_tb;
   timeprecision 1ps;
   import samoa_roi_ref::*;
 
-  // Front-end latency of the specification: trigger's last beat at the pins to the first read presented.
-  localparam int FRONT_END_CYCLES = 10;
-
   localparam real REG_PERIOD_NS = 50.0;
   localparam real RESET_NS = 200.0;
   localparam int SLOT_MARGIN = 40;          // idle link cycles at the end of a workload frame
@@ -137,6 +134,7 @@ module samoa_roi_tb;
   longint trailer_cycle[int];
   int ready_percent = 100;
   longint ready_low_until = 0;
+  bit ready_one_event = 1'b0;       // evt_ready falls after the next trailer
   bit registers_busy = 1'b0;
   bit background_registers = 1'b0;
 
@@ -241,6 +239,7 @@ module samoa_roi_tb;
     trg_last = beat.last;
     trg_data = beat.data;
     evt_ready = cycle >= ready_low_until && ready_random.chance(ready_percent);
+    if (model.walk != null && !evt_ready) fail($sformatf("evt_ready low during the walk of trigger %0d", model.walk.trigger.number));
 
     if (takes) begin
       model.link_cycle(cycle, links.valid, links.word);
@@ -284,6 +283,10 @@ module samoa_roi_tb;
       if (evt_data[63:62] != 2'b11) fail($sformatf("beat %h with evt_last is not a trailer", evt_data));
       trailer_cycle[number] = cycle;
       model.event_trailer(cycle, evt_data);
+      if (ready_one_event) begin
+        ready_low_until = NEVER / 2;
+        ready_one_event = 1'b0;
+      end
     end else begin
       if (evt_data[63]) fail($sformatf("beat %h inside an event is neither data nor trailer", evt_data));
       else begin
@@ -700,10 +703,14 @@ module samoa_roi_tb;
     longint requested;
     longint answered;
     int resets;
+    string finding;
     resets = core_resets;
     register_access(1'b1, address, data, value, acknowledged, requested, answered);
-    if (acknowledged && core_resets == resets && rst_n) model.register_written(address, data, requested, answered);
-    else model.register_maybe_written(address, data);
+    if (acknowledged && core_resets == resets && rst_n) begin
+      finding = model.write_returned(address, value, requested, answered);
+      if (finding != "") fail(finding);
+      model.register_written(address, data, requested, answered);
+    end else model.register_maybe_written(address, data);
   endtask
 
   task automatic expect_register(bit [7:0] address, bit [31:0] expected, bit [31:0] mask = '1);
@@ -720,8 +727,9 @@ module samoa_roi_tb;
     if (pick < 70) return REG_STATUS;
     if (pick < 85) return REG_ROW_POINTER;
     if (pick < 90) return REG_ID;
-    if (pick < 94) return REG_CONTROL;
-    if (pick < 97) return REG_SCRATCH;
+    if (pick < 93) return REG_CONTROL;
+    if (pick < 95) return REG_SCRATCH;
+    if (pick < 97) return REG_EVENT_CYCLES_MAX;
     return random.chance(50) ? 8'(random.between(5, 15)) : 8'(random.between(25, 255));
   endfunction
 
@@ -730,7 +738,7 @@ module samoa_roi_tb;
     bit [31:0] value;
     while (background_registers) begin
       if (random.chance(8)) write_register(REG_SCRATCH, random.next());
-      else if (random.chance(3)) write_register(REG_COUNTERS + 8'(random.below(COUNTERS)), random.next());
+      else if (random.chance(3)) write_register(REG_COUNTERS + 8'(random.below(COUNTERS + 1)), random.next());
       else read_register(random_register(), value);
       repeat (random.between(0, 20)) @(negedge reg_clk);
     end
@@ -772,6 +780,8 @@ module samoa_roi_tb;
     int latency;
     int frames;
     int group;
+    bit [31:0] value;
+    bit [31:0] conflicts;
 
     slot = int'(20000.0 / period_ns + 0.5);
     kinds = '{WORKLOAD_FULL, WORKLOAD_FULL, WORKLOAD_EVERY_SECOND, WORKLOAD_FULL, WORKLOAD_FULL,
@@ -858,6 +868,13 @@ module samoa_roi_tb;
     wait_event(number);
     latency = int'(first_data_cycle[int'(number)] - trigger_last_cycle[int'(number)]) + 1 - FRONT_END_CYCLES;
     drain(100);
+
+    // The longest event over the register port, and the conflicts within their bound
+    read_register(REG_EVENT_CYCLES_MAX, value);
+    if (value != 32'(model.event_cycles_max))
+      fail($sformatf("EVENT_CYCLES_MAX read %0d, longest event %0d", value, model.event_cycles_max));
+    read_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), conflicts);
+    phase($sformatf("EVENT_CYCLES_MAX %0d, GATHER_CONFLICTS %0d", value, conflicts));
     $display("FIGURE event_cycles %0d", model.event_cycles_max);
     $display("FIGURE read_latency_cycles %0d", latency);
   endtask
@@ -969,7 +986,7 @@ module samoa_roi_tb;
     bit [15:0] refused[$];
     bit [15:0] overwritten;
     int odd_pairs;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 170000;
     all.push_back(rectangle(0, 767, 0, 255));
 
     synchronize(0);
@@ -1068,6 +1085,114 @@ module samoa_roi_tb;
     end
     drain(100);
     if (odd_pairs == 0) fail("no pair of events began with an odd count");
+
+    event_lengths();
+  endtask
+
+  // EVENT LENGTHS
+  // Events of a header and a trailer (T over 191) held by a low evt_ready and let out one at a
+  // time on a chosen cycle, so that each length is exact. The register is read after each and
+  // cleared.
+  task automatic release_one(bit [15:0] number, longint length);
+    longint due;
+    due = trigger_last_cycle[int'(number)] + length - 1;
+    if (due <= cycle + 1) fail($sformatf("trigger %0d released too late for a length of %0d", number, length));
+    ready_percent = 100;
+    ready_one_event = 1'b1;
+    ready_low_until = due;
+    wait_event(number);
+    if (trailer_cycle[int'(number)] - trigger_last_cycle[int'(number)] != length)
+      fail($sformatf("trigger %0d: event of %0d cycles, expected %0d", number,
+                     trailer_cycle[int'(number)] - trigger_last_cycle[int'(number)], length));
+    wait_cycles(4);
+  endtask
+
+  localparam int SWEEP_STEPS = 12;
+
+  task automatic event_lengths();
+    bit [35:0] none[$];
+    bit [15:0] numbers[$];
+    bit [15:0] queued[$];
+    int accepted;
+    longint lengths[$];
+    longint start;
+    longint spacing;
+    bit [3:0] tag;
+    bit [31:0] value;
+    int early;
+    phase("event lengths");
+    tag = writer_tag() - 4'd2;
+    spacing = 400;
+    lengths = '{65600, 65534, 65535, 60001, 50000, 40000};
+
+    // The first event saturates, the next two lie at the limit, the last three in the upper half.
+    // Triggers go out in the order of their releases, each release spacing cycles after the last.
+    ready_low_until = NEVER / 2;
+    write_register(REG_EVENT_CYCLES_MAX, 32'h0);
+    numbers.push_back(send_trigger(tag, GROUPS, none));
+    wait_triggers_idle();
+    start = trigger_last_cycle[int'(numbers[0])];
+    for (int index = 1; index < lengths.size(); index++) begin
+      wait_cycles(int'(start + lengths[0] + spacing * index - lengths[index] - cycle));
+      numbers.push_back(send_trigger(tag, GROUPS + index, none));
+      wait_triggers_idle();
+    end
+
+    // Eight more behind them. Those that find every set held are refused and take no length.
+    wait_cycles(200);
+    repeat (8) begin
+      queued.push_back(send_trigger(tag, GROUPS + 10, none));
+      wait_cycles(12);
+    end
+    wait_triggers_idle();
+
+    foreach (numbers[index]) begin
+      release_one(numbers[index], lengths[index]);
+      expect_register(REG_EVENT_CYCLES_MAX, lengths[index] > 65535 ? 32'hFFFF : 32'(lengths[index]));
+      write_register(REG_EVENT_CYCLES_MAX, 32'h0);
+    end
+
+    // The queued events leave two cycles apart, and a write lands among them. The model judges
+    // the value over every cycle in which the write may have reached the core.
+    value = 32'(cycle - trigger_last_cycle[int'(queued[1])]);
+    fork
+      write_register(REG_EVENT_CYCLES_MAX, {16'hFFFF, 16'(value)});
+      begin
+        wait_cycles(14);
+        ready_one_event = 1'b0;
+        ready_low_until = 0;
+      end
+    join
+    drain(100);
+    read_register(REG_EVENT_CYCLES_MAX, value);
+    accepted = 0;
+    foreach (queued[index]) if (model.trigger_by_number(queued[index]).fate == FATE_ACCEPTED) accepted++;
+    if (accepted == 0) fail("no queued trigger was accepted");
+    phase($sformatf("%0d events outstanding, EVENT_CYCLES_MAX %0d after the queued events", numbers.size() + accepted, value));
+
+    // A write of 1 swept over the cycle in which a length is taken. The register holds 0 before
+    // it, so the returned value tells whether the write came before the length was taken, and the
+    // model then knows the value after it exactly. The core cycle of a write moves with the phase
+    // of reg_clk, so each offset is tried at three phases one reg_clk cycle apart.
+    early = 0;
+    for (int step = 0; step < SWEEP_STEPS * 3; step++) begin
+      ready_low_until = NEVER / 2;
+      write_register(REG_EVENT_CYCLES_MAX, 32'h0);
+      numbers[0] = send_trigger(tag, GROUPS + 20, none);
+      wait_triggers_idle();
+      wait_cycles(30);
+      repeat (1 + step % 3) @(negedge reg_clk);
+      ready_one_event = 1'b1;
+      ready_low_until = cycle + 1 + step / 3;
+      write_register(REG_EVENT_CYCLES_MAX, 32'd1);
+      wait_event(numbers[0]);
+      if (model.longest_writes[$] <= trailer_cycle[int'(numbers[0])] + TAKE_CYCLES) early++;
+      read_register(REG_EVENT_CYCLES_MAX, value);
+    end
+    phase($sformatf("write of 1 made before the length was taken in %0d of %0d steps", early, SWEEP_STEPS * 3));
+    if (early == 0 || early == SWEEP_STEPS * 3) fail("the write did not meet the cycle in which the length is taken");
+    ready_low_until = 0;
+    drain(100);
   endtask
 
   // =========================================================================================
@@ -1555,12 +1680,15 @@ module samoa_roi_tb;
     longint start;
     watchdog_cycles = 80000;
     all.push_back(rectangle(0, 767, 0, 255));
-    unmapped = '{8'h05, 8'h0F, 8'h19, 8'h20, 8'h7F, 8'h80, 8'hFF};
+    unmapped = '{8'h05, 8'h0F, 8'h1B, 8'h20, 8'h7F, 8'h80, 8'hFF};
 
     // Reset values
     for (int address = 0; address <= 4; address++) read_register(8'(address), value);
     for (int address = 0; address < COUNTERS; address++) read_register(REG_COUNTERS + 8'(address), value);
     foreach (unmapped[index]) read_register(unmapped[index], value);
+    expect_register(REG_ID, 32'h5352_0212);
+    expect_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'h0);
+    expect_register(REG_EVENT_CYCLES_MAX, 32'h0);
 
     // Read-write registers, read-only and unmapped addresses
     foreach (unmapped[index]) begin
@@ -1653,6 +1781,121 @@ module samoa_roi_tb;
     drain(100);
     for (int address = 0; address < COUNTERS; address++) read_register(REG_COUNTERS + 8'(address), value);
     for (int address = 0; address <= 4; address++) read_register(8'(address), value);
+
+    phase("gather conflicts");
+    test_conflicts();
+  endtask
+
+  // =========================================================================================
+  // GATHER CONFLICTS
+  // Two sparse frames in whole words, then a frame that opens with one long group at full link
+  // rate. Events (N, 0) on either sparse frame are sent one at a time while that group runs, so
+  // the writer takes two banks in every cycle of their walks and writes no table entry. With T of
+  // 0 both ends come from the tag registers, which is the front end of the specification's 10
+  // cycles (the workload's latency trigger has T of 0 too).
+  localparam int WALK_BURST_HITS = 4000;
+  localparam int WALK_MARGIN = 80;           // link cycles kept between the last walk and the group's markers
+
+  longint walk_burst_end = 0;
+  bit [3:0] walk_tag;
+
+  task automatic walk_frames();
+    longint start;
+    walk_tag = writer_tag();
+    for (int frame = 0; frame < 2; frame++) begin
+      foreach (group_sizes[group]) group_sizes[group] = 0;
+      repeat (3) group_sizes[random.between(1, LAST_GROUP)] += 4 * random.between(1, 3);
+      void'(send_frame(walk_tag + 4'(frame), SHAPE_FULL));
+    end
+    foreach (group_sizes[group]) group_sizes[group] = 0;
+    group_sizes[0] = WALK_BURST_HITS;
+    build_frame(walk_tag + 4'd2, SHAPE_FULL);
+    start = send_built(20);
+    walk_burst_end = start + group_last[0] - WALK_MARGIN;
+    wait_links(start + 30);
+  endtask
+
+  task automatic walk_burst_running();
+    if (link_cycles_sent >= walk_burst_end) begin
+      wait_links_idle();
+      walk_frames();
+    end
+  endtask
+
+  // One followed walk, and a register write during it when asked.
+  task automatic walk_event(bit write = 1'b0, bit [31:0] data = '0);
+    bit [35:0] all[$];
+    bit [15:0] number;
+    all.push_back(rectangle(0, 767, 0, 255));
+    walk_burst_running();
+    model.walks_followed = 1'b1;
+    number = send_trigger(walk_tag + 4'(random.below(2)), 0, all);
+    wait_triggers_idle();
+    model.walks_followed = 1'b0;
+    if (write) write_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), data);
+    wait_event(number);
+    wait_cycles(4);
+  endtask
+
+  // Walks until the model has counted at least the given number of conflicts.
+  task automatic walk_conflicts(int least, output longint counted);
+    longint start;
+    int walks;
+    start = model.conflicts_known;
+    walks = 0;
+    while (model.conflicts_known - start < least) begin
+      walk_event();
+      walks++;
+      if (walks > 400) begin
+        fail($sformatf("%0d conflicts in %0d walks", model.conflicts_known - start, walks));
+        break;
+      end
+    end
+    counted = model.conflicts_known - start;
+  endtask
+
+  task automatic test_conflicts();
+    longint counted;
+    longint known;
+    longint walks;
+    bit [31:0] value;
+    int met;
+    ready_percent = 100;
+    ready_low_until = 0;
+    drain(100);
+    walk_frames();
+
+    // Exact count from zero
+    walks = model.walks_done;
+    known = model.conflicts_known;
+    write_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'h0);
+    while (link_cycles_sent < walk_burst_end) walk_event();
+    counted = model.conflicts_known - known;
+    read_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), value);
+    phase($sformatf("GATHER_CONFLICTS %0d after %0d walks, model %0d", value, model.walks_done - walks, counted));
+    if (counted == 0) fail("no conflict in the walks");
+    if (value != 32'(counted)) fail($sformatf("GATHER_CONFLICTS read %0d, model %0d", value, counted));
+
+    // Carry out of the low half, and the wrap
+    write_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'h0000_FFFE);
+    walk_conflicts(3, counted);
+    expect_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'h0000_FFFE + 32'(counted));
+    write_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'hFFFF_FFFE);
+    walk_conflicts(3, counted);
+    expect_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'hFFFF_FFFE + 32'(counted));
+    phase($sformatf("GATHER_CONFLICTS across the carry and the wrap, %0d walks followed", model.walks_done - walks));
+
+    // Writes during walks, each judged over every cycle that the write may have reached the core
+    met = 0;
+    for (int index = 0; index < 12; index++) begin
+      walk_event(1'b1, 32'h00A0_0000 + 32'(index) * 32'h100);
+      if (model.write_conflicts > 0) met++;
+      read_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), value);
+    end
+    phase($sformatf("%0d walks followed, %0d conflicts, %0d of 12 writes in a window with conflicts",
+                    model.walks_done - walks, model.conflicts_known, met));
+    wait_links_idle();
+    drain(100);
   endtask
 
   // =========================================================================================
@@ -1696,12 +1939,22 @@ module samoa_roi_tb;
           join
         end else if (core) pulse_core_reset();
         else pulse_port_reset();
+        if (core != port) read_new_registers(core ? "after the core reset" : "after the register reset");
         wait_cycles(200);
         running = 1'b0;
         background_registers = 1'b0;
       end
     join
     drain(200);
+    if (core != port) read_new_registers("after the traffic");
+  endtask
+
+  task automatic read_new_registers(string when);
+    bit [31:0] conflicts;
+    bit [31:0] longest;
+    read_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), conflicts);
+    read_register(REG_EVENT_CYCLES_MAX, longest);
+    phase($sformatf("GATHER_CONFLICTS %h, EVENT_CYCLES_MAX %0d %s", conflicts, longest, when));
   endtask
 
   // The first cycle after each reset ends
@@ -1882,6 +2135,54 @@ module samoa_roi_tb;
     expect_flags(number, 5'b0, "first event after test mode");
   endtask
 
+  // Each reset alone among followed walks, so that GATHER_CONFLICTS is known exactly on both sides.
+  task automatic resets_among_walks();
+    bit [35:0] all[$];
+    bit [15:0] number;
+    longint counted;
+    longint known;
+    all.push_back(rectangle(0, 767, 0, 255));
+    ready_percent = 100;
+    ready_low_until = 0;
+    drain(100);
+    write_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'h0000_0100);
+    write_register(REG_EVENT_CYCLES_MAX, 32'h0);
+    known = model.conflicts_known;
+
+    // The register reset leaves the core domain counting.
+    walk_frames();
+    fork
+      walk_conflicts(2, counted);
+      begin
+        wait_cycles(300);
+        pulse_port_reset();
+      end
+    join
+    read_new_registers("after the register reset among walks");
+    expect_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'h0000_0100 + 32'(model.conflicts_known - known));
+    walk_conflicts(1, counted);
+    expect_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'h0000_0100 + 32'(model.conflicts_known - known));
+    read_new_registers("after more walks");
+
+    // The core reset in the middle of a walk clears both, and both count again from 0.
+    walk_burst_running();
+    model.walks_followed = 1'b1;
+    number = send_trigger(walk_tag, 0, all);
+    wait_triggers_idle();
+    model.walks_followed = 1'b0;
+    while (!first_data_cycle.exists(int'(number))) @(negedge clk);
+    pulse_core_reset();
+    expect_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'h0);
+    expect_register(REG_EVENT_CYCLES_MAX, 32'h0);
+    wait_links_idle();
+    walk_frames();
+    walk_conflicts(2, counted);
+    expect_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'(model.conflicts_known));
+    read_new_registers("after walks that follow the core reset");
+    wait_links_idle();
+    drain(100);
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     watchdog_cycles = 120000;
@@ -1891,11 +2192,15 @@ module samoa_roi_tb;
     phase("core reset in traffic");
     reset_in_traffic(1'b1, 1'b0, 0.0);
     phase("register reset in traffic");
+    write_register(REG_COUNTERS + 8'(GATHER_CONFLICTS), 32'h5A5A_0000);
+    write_register(REG_EVENT_CYCLES_MAX, 32'd3);
     reset_in_traffic(1'b0, 1'b1, 0.0);
     phase("both resets in traffic");
     reset_in_traffic(1'b1, 1'b1, 0.0);
     reset_in_traffic(1'b1, 1'b1, 73.0);
     for (int address = 0; address < COUNTERS; address++) read_register(REG_COUNTERS + 8'(address), value);
+    phase("each reset alone among walks");
+    resets_among_walks();
     phase("first cycle after each reset");
     first_cycle_after_reset();
     phase("resets in each cycle of a register transfer");

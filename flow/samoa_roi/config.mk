@@ -15,8 +15,11 @@ SYNTH_KEEP_MODULES := bank_slice
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # FLOORPLAN
-# The bank rows set the core width and the cell area sets its height.
+# The bank rows set the core width and the cell area sets its height. From release 1.2 the
+# height is held at release 1.0's, whose abstract the neighbors have, and the utilization
+# follows from the netlist.
 CORE_UTILIZATION := 0.52
+CORE_HEIGHT := 1050.84
 BANK_GAP := 200.0
 BANK_END_CLEARANCE := 21.6
 TABLE_GAP := 60.0

@@ -63,6 +63,9 @@ set table_height [expr {double([$table_master getHeight]) / $dbu}]
 set core_width [expr {ceil((6 * $bank_width + $::env(BANK_GAP) + 2 * $::env(BANK_END_CLEARANCE)) / $site_width) * $site_width}]
 set core_area [expr {($macro_area + $cell_area) / $::env(CORE_UTILIZATION)}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {$::env(CORE_HEIGHT) ne ""} {
+  set core_height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
+}
 puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um, ratio %.2f, utilization %.1f%%" \
   $macro_area $cell_area $core_width $core_height [expr {$core_width / $core_height}] \
   [expr {100 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
