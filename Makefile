@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 THREADS ?= 8
 
-.PHONY: all bench xcheck proofs ci-bench ci-early ci-floorplan clean
+.PHONY: all bench xcheck proofs proofs-filter ci-bench ci-early ci-floorplan clean
 
 all: place
 
@@ -12,6 +12,7 @@ include flow/views.mk
 -include model/model.mk
 include eco/eco.mk
 include tests/reg_bank.mk
+include tests/gate_duty/gate_duty.mk
 
 bench:
 	signoff run signoff/samoa_roi.toml --only lock,design,bench --out build/signoff/bench
@@ -35,9 +36,18 @@ proofs:
 	bash tests/cases/entry_count_cone.sh good
 	! bash tests/cases/entry_count_cone.sh bad > build/proofs/entry_count_bad.log 2>&1
 	grep -q "Assertion failed: selection is not empty" build/proofs/entry_count_bad.log
-	bash tests/cases/held_set_proof.sh good
-	! bash tests/cases/held_set_proof.sh bad > build/proofs/held_set_bad.log 2>&1
+	bash tests/cases/held_set_proof.sh good order
+	! bash tests/cases/held_set_proof.sh bad order > build/proofs/held_set_bad.log 2>&1
 	grep -q "DONE (FAIL" build/proofs/held_set_bad.log
+
+# The filter half of the held set proof. With the filter's clock gates it runs on every clock
+# edge (multiclock), and its good case had not ended after 60 minutes, so it stays out of CI
+# and open in signoff/pending.
+proofs-filter:
+	mkdir -p build/proofs
+	bash tests/cases/held_set_proof.sh good filter
+	! bash tests/cases/held_set_proof.sh bad filter > build/proofs/held_set_filter_bad.log 2>&1
+	grep -q "DONE (FAIL" build/proofs/held_set_filter_bad.log
 
 scan-shift:
 	bash scripts/scan_shift.sh

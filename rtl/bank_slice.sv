@@ -7,6 +7,7 @@ module bank_slice
   input  logic           clk,
   input  logic           rst_n,
   input  logic           test_mode,
+  input  logic           scan_en,
   input  write_request_t write_lane,
   input  read_request_t  read_request,
   output logic [63:0]    return_data
@@ -45,10 +46,11 @@ module bank_slice
   );
 
   // RETURN REGISTER
-  // The SRAM output only changes after a read of this bank, so the word is captured every cycle
-  // and the valid flop alone tells the read's cycle.
+  // The word is taken only at the end of the SRAM access, when read_issued opens the gate. In
+  // every other cycle the register holds a stale word, which return_valid keeps off the bus.
   logic        read_issued;
   logic        return_valid;
+  logic        return_clock;
   logic [63:0] return_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,7 +63,14 @@ module bank_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_return_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (return_clock)
+  );
+
+  always_ff @(posedge return_clock) begin
     return_word <= data_out;
   end
 

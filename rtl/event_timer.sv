@@ -4,6 +4,7 @@ module event_timer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        trigger_queued,    // an accepted trigger entered the gather's queue
   input  logic        event_sent,        // a trailer was transferred in the cycle before
   input  logic        write,
@@ -42,30 +43,52 @@ module event_timer
   end
 
   // PLACES
+  // A place is clocked only when a trigger takes it or the count turns.
   logic [PLACES-1:0][15:0] start;
   logic [PLACES-1:0][1:0]  turns;
   logic [PLACE_BITS-1:0]   write_place;
   logic [PLACES-1:0]       read_select;   // one-hot, the oldest place
   logic [PLACE_BITS:0]     held;
 
+  for (genvar place = 0; place < PLACES; place++) begin : g_place
+    logic        taken;
+    logic        place_clock;
+    logic [15:0] place_start;
+    logic [1:0]  place_turns;
+
+    assign taken = trigger_queued & (write_place == PLACE_BITS'(place));
+
+    clock_gate u_place_gate (
+      .clk       (clk),
+      .enable    (taken | turn),
+      .scan_en   (scan_en),
+      .gated_clk (place_clock)
+    );
+
+    always_ff @(posedge place_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        place_start <= '0;
+        place_turns <= '0;
+      end else if (taken) begin
+        place_start <= now;
+        place_turns <= {1'b0, turn};
+      end else begin
+        place_turns <= place_turns + 2'(place_turns != 2'd3);
+      end
+    end
+
+    assign start[place] = place_start;
+    assign turns[place] = place_turns;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start <= '0;
-      turns <= '0;
       write_place <= '0;
       read_select <= PLACES'(1);
       held <= '0;
     end else begin
       assert (!trigger_queued || event_sent || held != (PLACE_BITS + 1)'(PLACES));
       assert (!event_sent || held != '0);
-      for (int place = 0; place < PLACES; place++) begin
-        if (trigger_queued && write_place == PLACE_BITS'(place)) begin
-          start[place] <= now;
-          turns[place] <= {1'b0, turn};
-        end else if (turn && turns[place] != 2'd3) begin
-          turns[place] <= turns[place] + 2'd1;
-        end
-      end
       if (trigger_queued) begin
         write_place <= (write_place == PLACE_BITS'(PLACES - 1)) ? '0 : write_place + PLACE_BITS'(1);
       end

@@ -4,6 +4,7 @@ module frame_writer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // LINK WORDS (W0)
   input  logic [LINKS-1:0]       link_hit,
@@ -551,7 +552,29 @@ module frame_writer
   end
 
   // W1 STAGE
-  // Word a goes to the lane of its bank's parity, word b to the other.
+  // Word a goes to the lane of its bank's parity, word b to the other. A word is written only in
+  // a cycle in which some link brings a word, so the lane registers load only then.
+  logic lane_load;
+  logic lane_clock;
+
+  assign lane_load = writing & ((|link_hit) | (|link_marker));
+
+  always_ff @(posedge clk) begin
+    assert (lane_load || !(word_a_valid || word_b_valid));
+  end
+
+  clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (lane_load),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clock)
+  );
+
+  always_ff @(posedge lane_clock) begin
+    even_word_w1 <= address.bank[0] ? word_b : word_a;
+    odd_word_w1 <= address.bank[0] ? word_a : word_b;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_valid_w1 <= 1'b0;
@@ -571,8 +594,6 @@ module frame_writer
   end
 
   always_ff @(posedge clk) begin
-    even_word_w1 <= address.bank[0] ? word_b : word_a;
-    odd_word_w1 <= address.bank[0] ? word_a : word_b;
     data_w1.table_index <= table_index;
     data_w1.frame <= frame;
     data_w1.group <= open_group;
@@ -628,9 +649,33 @@ module frame_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lanes take a word only when it is valid, and the banks look at them only then.
+  logic even_clock;
+  logic odd_clock;
+
+  clock_gate u_even_gate (
+    .clk       (clk),
+    .enable    (even_valid_w1),
+    .scan_en   (scan_en),
+    .gated_clk (even_clock)
+  );
+
+  clock_gate u_odd_gate (
+    .clk       (clk),
+    .enable    (odd_valid_w1),
+    .scan_en   (scan_en),
+    .gated_clk (odd_clock)
+  );
+
+  always_ff @(posedge even_clock) begin
     even_word_w2 <= even_word_w1;
+  end
+
+  always_ff @(posedge odd_clock) begin
     odd_word_w2 <= odd_word_w1;
+  end
+
+  always_ff @(posedge clk) begin
     data_w2 <= data_w1;
     open_index_w2 <= table_index;
     open_frame_w2 <= frame;
@@ -649,8 +694,10 @@ module frame_writer
 
   // TABLE PORTS AND ROW POINTER
   // These follow the words of their cycle by one, so every hit before an end address is in the
-  // ring when the entry or row pointer shows it.
+  // ring when the entry or row pointer shows it. The entry and the row pointer load only at a
+  // close, and the tables take the entry only with table_write_valid.
   logic [1:0] table_index_out;
+  logic       close_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -658,22 +705,33 @@ module frame_writer
       table_damage_valid <= 1'b0;
       table_truncate_valid <= 1'b0;
       table_index_out <= '0;
-      row_pointer <= '0;
     end else begin
       table_write_valid <= flags_w2.close;
       table_damage_valid <= flags_w2.damage;
       table_truncate_valid <= truncate_w2;
       table_index_out <= data_w2.table_index;
-      if (flags_w2.close) begin
-        row_pointer.valid <= 1'b1;
-        row_pointer.frame <= data_w2.frame;
-        row_pointer.group <= data_w2.group;
-        row_pointer.end_address <= data_w2.entry.end_address;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_close_gate (
+    .clk       (clk),
+    .enable    (flags_w2.close),
+    .scan_en   (scan_en),
+    .gated_clk (close_clock)
+  );
+
+  always_ff @(posedge close_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      row_pointer <= '0;
+    end else begin
+      row_pointer.valid <= 1'b1;
+      row_pointer.frame <= data_w2.frame;
+      row_pointer.group <= data_w2.group;
+      row_pointer.end_address <= data_w2.entry.end_address;
+    end
+  end
+
+  always_ff @(posedge close_clock) begin
     table_write_group <= data_w2.group;
     table_write_entry <= data_w2.entry;
   end

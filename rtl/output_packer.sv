@@ -4,6 +4,7 @@ module output_packer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  event_word_t filter_word,
   input  logic [1:0]  filter_keep,
   output logic [1:0]  credit_return,
@@ -42,6 +43,8 @@ module output_packer
   logic        pending_valid;      // one kept hit waiting for its partner
   logic        pending_none;       // inverted copy of pending_valid for the low half
   logic [31:0] pending_hit;
+  logic        pending_load;       // pending_hit takes a hit of this word
+  logic        pending_clock;
   logic [13:0] hit_count;
   logic [63:0] trailer_data;
   logic        trailer_kind;
@@ -55,6 +58,8 @@ module output_packer
 
   assign trailer_data = {filter_word.data[63:46], hit_count, filter_word.data[31:0]};
   assign trailer_kind = filter_word.kind == WORD_TRAILER;
+  assign pending_load = data_word & (pending_valid ? (filter_keep != 2'b00) : ~&filter_keep);
+  assign next_pending_hit = pending_valid ? high_hit : first_hit;
 
   // The first beat is built from registers alone, with no keep bit in its selects but the one
   // that picks the hit to pair with a pending one. A pending hit always goes low, and what is
@@ -79,7 +84,6 @@ module output_packer
   always_comb begin
     write_count = 2'd0;
     next_pending_valid = pending_valid;
-    next_pending_hit = pending_hit;
     unused_credit = 1'b0;
 
     if (header_word) begin
@@ -97,7 +101,6 @@ module output_packer
         if (filter_keep != 2'b00) begin
           write_count = 2'd1;
           next_pending_valid = &filter_keep;
-          next_pending_hit = high_hit;
         end else begin
           unused_credit = 1'b1;
         end
@@ -106,7 +109,6 @@ module output_packer
           write_count = 2'd1;
         end else begin
           next_pending_valid = |filter_keep;
-          next_pending_hit = first_hit;
           unused_credit = 1'b1;
         end
       end
@@ -125,8 +127,18 @@ module output_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (pending_load),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
     pending_hit <= next_pending_hit;
+  end
+
+  always_ff @(posedge clk) begin
     if (header_word) begin
       hit_count <= '0;
     end else if (data_word) begin
@@ -140,14 +152,26 @@ module output_packer
 
   // PACK REGISTERS
   // The beats of a cycle are held here for one cycle and then written into the queue, so the
-  // packing logic drives only these registers and the head.
+  // packing logic drives only these registers and the head. The second register takes only the
+  // trailer behind a flush beat, and in every other cycle it keeps a beat that nothing reads.
   beat_t      pack_first;
   beat_t      pack_second;
   logic [1:0] pack_count;          // beats packed in the cycle before
   logic [1:0] pack_waiting;        // packed beats not in the head
+  logic       second_clock;
+
+  clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (write_count[1]),
+    .scan_en   (scan_en),
+    .gated_clk (second_clock)
+  );
 
   always_ff @(posedge clk) begin
     pack_first <= first_beat;
+  end
+
+  always_ff @(posedge second_clock) begin
     pack_second <= second_beat;
   end
 
@@ -157,41 +181,75 @@ module output_packer
   // so the place after its last beat is always free and takes the first packed beat in every
   // cycle, whether or not there is one. Its write select is then a one-hot register.
   localparam int QUEUE_BEATS = BUFFER_BEATS;
+  localparam int QUARTERS = 4;                    // 16-bit parts of a beat, each with its own selects
 
-  beat_t                  queue [QUEUE_BEATS];
-  logic [QUEUE_BEATS-1:0] write_slot;
-  logic [QUEUE_BEATS-1:0] second_slot;
-  logic [QUEUE_BEATS-1:0] read_slot;
-  logic [QUEUE_BEATS-1:0] read_slot_behind; // one place behind read_slot
-  logic [QUEUE_BEATS-1:0] read_low_select;
-  logic [3:0]             queue_count;      // beats in the queue not in the head
-  beat_t                  queue_head;
+  beat_t [QUEUE_BEATS-1:0]                  queue;
+  logic [QUEUE_BEATS-1:0]                   write_slot;
+  logic [QUEUE_BEATS-1:0]                   second_slot;
+  logic [2*QUARTERS-1:0][QUEUE_BEATS-1:0]   write_copy;
+  logic [QUARTERS-1:0][QUEUE_BEATS-1:0]     first_select;     // write_slot, a copy for each quarter
+  logic [QUARTERS-1:0][QUEUE_BEATS-1:0]     second_select;    // second_slot, a copy for each quarter
+  logic [QUARTERS-1:0][QUEUE_BEATS-1:0]     read_copy;
+  logic [QUARTERS-1:0][QUEUE_BEATS-1:0]     read_select;
+  logic [3:0]                               queue_count;      // beats in the queue not in the head
+  beat_t                                    queue_head;
 
-  assign second_slot = {write_slot[QUEUE_BEATS-2:0], write_slot[QUEUE_BEATS-1]};
+  function automatic logic [QUEUE_BEATS-1:0] places_ahead(logic [QUEUE_BEATS-1:0] places, int count);
+    return (places << count) | (places >> (QUEUE_BEATS - count));
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_BEATS; entry++) begin
-      if (write_slot[entry]) begin
-        queue[entry] <= pack_first;
-      end else if (pack_count[1] && second_slot[entry]) begin
-        queue[entry] <= pack_second;
-      end
+  // The data bits of one place that its quarter selects pick
+  function automatic logic [63:0] quarter_mask(logic [QUARTERS*QUEUE_BEATS-1:0] selects, int entry);
+    logic [63:0] mask;
+    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+      mask[16*quarter +: 16] = {16{selects[QUEUE_BEATS*quarter + entry]}};
     end
+    return mask;
+  endfunction
+
+  assign second_slot = places_ahead(write_slot, 1);
+
+  // The places of both packed beats and the read place are kept in one copy for each quarter of
+  // the beat, so that a copy drives the gates of 16 or 17 bits. Synthesis merges registers that
+  // hold the same value, so each copy runs a different number of places behind: write copy k by
+  // k + 1, read copy q by q. The first select of quarter q is write copy q, and its second
+  // select write copy q + 4.
+  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
+    assign first_select[quarter] = places_ahead(write_copy[quarter], quarter + 1);
+    assign second_select[quarter] = places_ahead(write_copy[quarter+QUARTERS], quarter + QUARTERS + 2);
+    assign read_select[quarter] = places_ahead(read_copy[quarter], quarter);
   end
 
-  // The read place is kept twice, the second copy one place behind, and each copy selects half
-  // of the beat. A single one-hot register would drive every bit of the queue, and synthesis
-  // merges two registers that hold the same value.
-  assign read_low_select = {read_slot_behind[QUEUE_BEATS-2:0], read_slot_behind[QUEUE_BEATS-1]};
+  // Each place is clocked only in the cycles in which it takes a beat. Its first and second
+  // selects are never both high, so an AND-OR takes the beat with each select used once a bit.
+  for (genvar entry = 0; entry < QUEUE_BEATS; entry++) begin : g_entry
+    logic  entry_clock;
+    beat_t stored;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (write_slot[entry] | (pack_count[1] & second_slot[entry])),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored.pair <= (pack_first.pair & first_select[QUARTERS-1][entry])
+                   | (pack_second.pair & second_select[QUARTERS-1][entry]);
+      stored.data <= (pack_first.data & quarter_mask(first_select, entry))
+                   | (pack_second.data & quarter_mask(second_select, entry));
+    end
+
+    assign queue[entry] = stored;
+  end
 
   always_comb begin
-    beat_t stored;
+    beat_t entry_beat;
     queue_head = '0;
     for (int entry = 0; entry < QUEUE_BEATS; entry++) begin
-      stored = queue[entry];
-      queue_head.pair = queue_head.pair | (read_slot[entry] & stored.pair);
-      queue_head.data[63:32] = queue_head.data[63:32] | ({32{read_slot[entry]}} & stored.data[63:32]);
-      queue_head.data[31:0] = queue_head.data[31:0] | ({32{read_low_select[entry]}} & stored.data[31:0]);
+      entry_beat = queue[entry];
+      queue_head.pair = queue_head.pair | (read_select[QUARTERS-1][entry] & entry_beat.pair);
+      queue_head.data = queue_head.data | (quarter_mask(read_select, entry) & entry_beat.data);
     end
   end
 
@@ -201,7 +259,7 @@ module output_packer
   // flip-flops alone. It is refilled only if it was free at the start of the cycle, which keeps
   // evt_ready on the pop: the front select, the head count and the pulse registers. Where the
   // next beat comes from is decided a cycle ahead, for the same reason.
-  beat_t      head_beat [2];
+  beat_t [1:0] head_beat;
   logic [1:0] head_last;           // head register holds a trailer
   logic       head_front;          // head register that drives evt_data
   logic [1:0] head_count;
@@ -245,13 +303,22 @@ module output_packer
 
   assign fill_last = fill_beat.data[63:62] == BEAT_TRAILER;
 
-  always_ff @(posedge clk) begin
-    if (head_room && !head_slot) begin
-      head_beat[0] <= fill_beat;
+  for (genvar place = 0; place < 2; place++) begin : g_head
+    logic  head_clock;
+    beat_t held;
+
+    clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (head_room & (head_slot == 1'(place))),
+      .scan_en   (scan_en),
+      .gated_clk (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      held <= fill_beat;
     end
-    if (head_room && head_slot) begin
-      head_beat[1] <= fill_beat;
-    end
+
+    assign head_beat[place] = held;
   end
 
   // NEXT FRONT
@@ -275,8 +342,12 @@ module output_packer
       pack_count <= 2'd0;
       pack_waiting <= 2'd0;
       write_slot <= QUEUE_BEATS'(1);
-      read_slot <= QUEUE_BEATS'(1);
-      read_slot_behind <= QUEUE_BEATS'(1) << (QUEUE_BEATS - 1);
+      for (int copy = 0; copy < 2 * QUARTERS; copy++) begin
+        write_copy[copy] <= places_ahead(QUEUE_BEATS'(1), QUEUE_BEATS - copy - 1);
+      end
+      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+        read_copy[quarter] <= places_ahead(QUEUE_BEATS'(1), (QUEUE_BEATS - quarter) % QUEUE_BEATS);
+      end
       queue_count <= 4'd0;
       from_queue <= 1'b0;
       from_first <= 1'b0;
@@ -293,20 +364,26 @@ module output_packer
       assert (!pack_count[1] || queue_count <= 4'(QUEUE_BEATS - 2));
       assert (evt_valid == (head_count != 2'd0));
       assert (3'(from_queue) + 3'(from_first) + 3'(from_second) + 3'(head_new) == 3'd1);
-      assert (read_low_select == read_slot);
+      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+        assert (first_select[quarter] == write_slot);
+        assert (second_select[quarter] == second_slot);
+        assert (read_select[quarter] == read_select[0]);
+      end
 
       pack_count <= write_count;
       pack_waiting <= next_pack_waiting;
 
-      case (pack_count)
-        2'd1: write_slot <= second_slot;
-        2'd2: write_slot <= {second_slot[QUEUE_BEATS-2:0], second_slot[QUEUE_BEATS-1]};
-        default: write_slot <= write_slot;
-      endcase
+      if (pack_count != 2'd0) begin
+        write_slot <= places_ahead(write_slot, int'(pack_count));
+        for (int copy = 0; copy < 2 * QUARTERS; copy++) begin
+          write_copy[copy] <= places_ahead(write_copy[copy], int'(pack_count));
+        end
+      end
 
       if (head_take) begin
-        read_slot <= {read_slot[QUEUE_BEATS-2:0], read_slot[QUEUE_BEATS-1]};
-        read_slot_behind <= {read_slot_behind[QUEUE_BEATS-2:0], read_slot_behind[QUEUE_BEATS-1]};
+        for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+          read_copy[quarter] <= places_ahead(read_copy[quarter], 1);
+        end
       end
       queue_count <= next_queue_count;
       from_queue <= next_queue_count != 4'd0;

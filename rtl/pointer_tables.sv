@@ -5,6 +5,7 @@ module pointer_tables
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      test_mode,
+  input  logic                      scan_en,
 
   // WRITER
   input  logic                      table_write_valid,
@@ -98,22 +99,41 @@ module pointer_tables
   // An open invalidates the table at once and validates it in the next cycle with its start.
   // In the same cycle it clears every other table whose frame is not one or two behind the new
   // one. Such a table is left from before a resynchronization, and its tag could come round to
-  // a later frame's.
+  // a later frame's. A tag is clocked only in the cycles that can change it.
   for (genvar index = 0; index < TABLES; index++) begin : g_tag
     logic         opening;
     logic [3:0]   behind;               // frames from this table's to the one opened
     logic         kept;
+    logic         tag_load;
+    logic         tag_clock;
     table_state_t tag;
 
     assign behind = table_open_frame - tag.frame;
     assign kept = (behind == 4'd1) | (behind == 4'd2);
+    assign tag_load = table_open_valid
+                    | opening
+                    | (table_damage_valid & (table_damage_index == 2'(index)))
+                    | (table_truncate_valid & (table_truncate_index == 2'(index)));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         opening <= 1'b0;
-        tag <= '0;
       end else begin
         opening <= table_open_valid & (table_open_index == 2'(index));
+      end
+    end
+
+    clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (tag_load),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        tag <= '0;
+      end else begin
         if (table_open_valid && table_open_index == 2'(index)) begin
           tag.valid <= 1'b0;
           tag.frame <= table_open_frame;

@@ -141,7 +141,7 @@ module reg_bank
   // A write replaces the old count, and the increment of the same cycle is still added. The
   // carry out of the low half is registered and added to the high half in the next cycle, so
   // no carry chain is longer than 16 bits. A count is therefore its high half plus the pending
-  // carry, and the read adds it in.
+  // carry, and the read adds it in. Each half is clocked only in a cycle that can change it.
   logic [COUNTERS-1:0][2:0]  increment;
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0]       carry;      // pending carry into the high half
@@ -163,21 +163,55 @@ module reg_bank
     logic [15:0] low_base;
     logic [16:0] low_sum;
     logic [15:0] high_next;
+    logic        low_clock;
+    logic        high_clock;
+    logic [15:0] low_count;
+    logic [15:0] high_count;
 
-    assign count = counter[index];
+    assign count = {high_count, low_count};
     assign low_base = write_select[index] ? command_wdata[15:0] : count[15:0];
     assign low_sum = {1'b0, low_base} + 17'(increment[index]);
     assign high_next = write_select[index] ? command_wdata[31:16] : count[31:16] + 16'(carry[index]);
     assign counter_next[index] = {high_next, low_sum[15:0]};
     assign carry_next[index] = low_sum[16];
+
+    clock_gate u_low_gate (
+      .clk       (clk),
+      .enable    (write_select[index] | (increment[index] != 3'd0)),
+      .scan_en   (scan_en),
+      .gated_clk (low_clock)
+    );
+
+    clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (write_select[index] | carry[index]),
+      .scan_en   (scan_en),
+      .gated_clk (high_clock)
+    );
+
+    always_ff @(posedge low_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        low_count <= '0;
+      end else begin
+        low_count <= counter_next[index][15:0];
+      end
+    end
+
+    always_ff @(posedge high_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        high_count <= '0;
+      end else begin
+        high_count <= counter_next[index][31:16];
+      end
+    end
+
+    assign counter[index] = count;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counter <= '0;
       carry <= '0;
     end else begin
-      counter <= counter_next;
       carry <= carry_next;
     end
   end
@@ -211,6 +245,7 @@ module reg_bank
   event_timer u_event_timer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .trigger_queued (trigger_queued),
     .event_sent     (count_event_sent),
     .write          (write_select[SELECT_EVENT_MAX]),

@@ -6,6 +6,7 @@ module roi_filter
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  event_word_t gather_word,
   input  rectangle_t [ROI_SETS-1:0][ROI_COUNT-1:0] rectangles,
   input  logic [ROI_SETS-1:0][ROI_COUNT-1:0]       rectangle_valid,
@@ -73,8 +74,21 @@ module roi_filter
     stage_a_set <= gather_word.set;
     stage_a_halves <= gather_word.halves;
     stage_a_data <= gather_word.data;
-    stage_a_rectangles <= set_rectangles;
-    stage_a_rectangle_valid <= set_valid;
+  end
+
+  // STAGE A RECTANGLES
+  // The rectangles are taken with the first data word after any other cycle, and kept while data
+  // words follow. The held set does not change between the words of an event, and a set is copied
+  // only for a trigger that holds it and released only by its trailer, so the compares see
+  // exactly what a copy taken in every cycle would give them.
+  logic rectangles_load;
+
+  assign rectangles_load = data_arrives & ~(stage_a_valid & (stage_a_kind == WORD_DATA));
+
+  always_ff @(posedge clk) begin
+    if (data_arrives && !rectangles_load) begin
+      assert (stage_a_rectangles == set_rectangles && stage_a_rectangle_valid == set_valid);
+    end
   end
 
   // HIT COPIES
@@ -88,18 +102,51 @@ module roi_filter
   assign data_arrives = gather_word.valid & (gather_word.kind == WORD_DATA);
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    assign group_used[group] = rectangle_valid[0][GROUP_SIZE*group]
-                             | rectangle_valid[1][GROUP_SIZE*group]
-                             | rectangle_valid[2][GROUP_SIZE*group];
+    localparam int FIRST = GROUP_SIZE * group;
+    localparam int LAST = (FIRST + GROUP_SIZE > ROI_COUNT) ? ROI_COUNT - 1 : FIRST + GROUP_SIZE - 1;
 
-    always_ff @(posedge clk) begin
-      if (data_arrives && group_used[group]) begin
-        hit_row[group][0] <= gather_word.data[HIT_ROW_MSB:HIT_ROW_LSB];
-        hit_row[group][1] <= gather_word.data[32+HIT_ROW_MSB:32+HIT_ROW_LSB];
-        hit_column[group][0] <= gather_word.data[HIT_COLUMN_MSB:HIT_COLUMN_LSB];
-        hit_column[group][1] <= gather_word.data[32+HIT_COLUMN_MSB:32+HIT_COLUMN_LSB];
-      end
+    logic                      rectangles_clock;
+    logic                      hit_clock;
+    rectangle_t [LAST-FIRST:0] rectangles_held;
+    logic [LAST-FIRST:0]       valid_held;
+    logic [1:0][9:0]           row_held;
+    logic [1:0][7:0]           column_held;
+
+    assign group_used[group] = rectangle_valid[0][FIRST]
+                             | rectangle_valid[1][FIRST]
+                             | rectangle_valid[2][FIRST];
+
+    clock_gate u_rectangles_gate (
+      .clk       (clk),
+      .enable    (rectangles_load),
+      .scan_en   (scan_en),
+      .gated_clk (rectangles_clock)
+    );
+
+    always_ff @(posedge rectangles_clock) begin
+      rectangles_held <= set_rectangles[LAST:FIRST];
+      valid_held <= set_valid[LAST:FIRST];
     end
+
+    assign stage_a_rectangles[LAST:FIRST] = rectangles_held;
+    assign stage_a_rectangle_valid[LAST:FIRST] = valid_held;
+
+    clock_gate u_hit_gate (
+      .clk       (clk),
+      .enable    (data_arrives & group_used[group]),
+      .scan_en   (scan_en),
+      .gated_clk (hit_clock)
+    );
+
+    always_ff @(posedge hit_clock) begin
+      row_held[0] <= gather_word.data[HIT_ROW_MSB:HIT_ROW_LSB];
+      row_held[1] <= gather_word.data[32+HIT_ROW_MSB:32+HIT_ROW_LSB];
+      column_held[0] <= gather_word.data[HIT_COLUMN_MSB:HIT_COLUMN_LSB];
+      column_held[1] <= gather_word.data[32+HIT_COLUMN_MSB:32+HIT_COLUMN_LSB];
+    end
+
+    assign hit_row[group] = row_held;
+    assign hit_column[group] = column_held;
   end
 
   // STAGE B: ROW AND COLUMN COMPARES, KEEP BITS

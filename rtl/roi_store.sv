@@ -106,15 +106,22 @@ module roi_store
     end
   end
 
-  // The fields load while no trigger is open and hold from the header to the end of the
-  // trigger. The gather takes them in the cycle after the last beat, before the next load.
-  always_ff @(posedge clk) begin
-    if (!in_trigger) begin
-      trigger_number <= beat_data[TRG_NUMBER_MSB:TRG_NUMBER_LSB];
-      trigger_frame <= beat_data[TRG_FRAME_MSB:TRG_FRAME_LSB];
-      trigger_group <= beat_data[TRG_GROUP_MSB:TRG_GROUP_LSB];
-      trigger_rectangles <= beat_data[TRG_COUNT_MSB:TRG_COUNT_LSB];
-    end
+  // The fields load with every header and hold to the end of the trigger. The gather takes them
+  // in the cycle after the last beat, before the next load.
+  logic header_clock;
+
+  clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (header_beat),
+    .scan_en   (scan_en),
+    .gated_clk (header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    trigger_number <= beat_data[TRG_NUMBER_MSB:TRG_NUMBER_LSB];
+    trigger_frame <= beat_data[TRG_FRAME_MSB:TRG_FRAME_LSB];
+    trigger_group <= beat_data[TRG_GROUP_MSB:TRG_GROUP_LSB];
+    trigger_rectangles <= beat_data[TRG_COUNT_MSB:TRG_COUNT_LSB];
   end
 
   assign trigger.valid = trigger_valid;
@@ -152,9 +159,12 @@ module roi_store
   // INSERTION, STEP 1: ARRIVAL
   // The rectangle is registered beside the load array before it is compared, because the beats
   // come from the west end of the strip and leave no room for the compares in the same cycle.
+  // The rectangle registers of steps 1 and 2 load only for a rectangle that is inserted. What
+  // the array takes from them at a clear is never marked valid.
   rectangle_t arrived_rectangle;
   logic       arrived_insert;
   logic       arrived_first;       // first rectangle of its trigger
+  logic       arrived_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,7 +176,14 @@ module roi_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_arrived_gate (
+    .clk       (clk),
+    .enable    (insert),
+    .scan_en   (scan_en),
+    .gated_clk (arrived_clock)
+  );
+
+  always_ff @(posedge arrived_clock) begin
     arrived_rectangle <= beat_data;
   end
 
@@ -179,6 +196,7 @@ module roi_store
   rectangle_t           stage_rectangle;
   logic [ROI_COUNT-1:0] stage_below;
   logic                 stage_below_last;
+  logic                 stage_clock;
 
   always_comb begin
     for (int entry = 0; entry < ROI_COUNT; entry++) begin
@@ -200,7 +218,14 @@ module roi_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (arrived_insert),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     stage_rectangle <= arrived_rectangle;
     stage_below <= below;
   end

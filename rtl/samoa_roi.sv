@@ -109,6 +109,7 @@ module samoa_roi
   frame_writer u_frame_writer (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .link_hit             (link_hit),
     .link_marker          (link_marker),
     .link_word            (link_word),
@@ -149,6 +150,7 @@ module samoa_roi
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .table_write_valid    (table_write_valid),
     .table_write_index    (table_write_index),
     .table_write_group    (table_write_group),
@@ -187,6 +189,7 @@ module samoa_roi
       .clk          (clk),
       .rst_n        (core_rst_n),
       .test_mode    (test_mode),
+      .scan_en      (scan_en),
       .write_lane   (write_lane),
       .read_request (read_request),
       .return_data  (return_data)
@@ -218,6 +221,7 @@ module samoa_roi
   trigger_input u_trigger_input (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .trg_valid  (trg_valid),
     .trg_last   (trg_last),
     .trg_data   (trg_data),
@@ -255,6 +259,7 @@ module samoa_roi
   stitch_gather u_stitch_gather (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .trigger            (trigger),
     .row_pointer        (row_pointer),
     .write_next         (write_next),
@@ -285,6 +290,7 @@ module samoa_roi
   ) u_roi_filter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .gather_word     (gather_word),
     .rectangles      (rectangles),
     .rectangle_valid (rectangle_valid),
@@ -300,6 +306,7 @@ module samoa_roi
   output_packer u_output_packer (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .filter_word         (filter_word),
     .filter_keep         (filter_keep),
     .credit_return       (credit_return),

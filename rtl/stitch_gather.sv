@@ -4,6 +4,7 @@ module stitch_gather
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // TRIGGERS
   input  trigger_t                  trigger,
@@ -137,20 +138,41 @@ module stitch_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ROI_SETS; entry++) begin
-      if (trigger.valid && push_here[entry]) begin
-        queue[entry] <= incoming;
-      end else if (queue_pop && entry < ROI_SETS - 1) begin
-        queue[entry] <= queue[entry+1];
+  // Each entry is clocked only when it takes a trigger or the queue moves.
+  logic [ROI_SETS-1:0] entry_clock;
+
+  for (genvar entry = 0; entry < ROI_SETS; entry++) begin : g_entry
+    logic            push;
+    logic            move;
+    queued_trigger_t held;
+
+    assign push = trigger.valid & push_here[entry];
+    assign move = (entry < ROI_SETS - 1) & queue_pop;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push | move),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock[entry])
+    );
+
+    if (entry < ROI_SETS - 1) begin : g_move
+      always_ff @(posedge entry_clock[entry]) begin
+        held <= push ? incoming : queue[entry+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clock[entry]) begin
+        held <= incoming;
       end
     end
+
+    assign queue[entry] = held;
   end
 
   // HEAD TRIGGER
   // The values derived from the head are registered as the head changes, so that no
-  // decrement of the trigger lies in front of the bound compares and the issue.
-  logic            head_load;
+  // decrement of the trigger lies in front of the bound compares and the issue. They load
+  // with the head entry, under its clock gate.
   queued_trigger_t head_source;
   logic [3:0]      frame_next;         // N + 1
   logic [3:0]      frame_before;       // N - 1
@@ -160,17 +182,14 @@ module stitch_gather
   logic [3:0]      frame_distance;
   logic            in_range;
 
-  assign head_load = (trigger.valid & push_here[0]) | queue_pop;
   assign head_source = (trigger.valid && push_here[0]) ? incoming : queue[1];
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      frame_next <= head_source.frame + 4'd1;
-      frame_before <= head_source.frame - 4'd1;
-      group_before <= head_source.group - 8'd1;
-      group_zero <= head_source.group == 8'd0;
-      group_valid <= head_source.group <= 8'(LAST_GROUP);
-    end
+  always_ff @(posedge entry_clock[0]) begin
+    frame_next <= head_source.frame + 4'd1;
+    frame_before <= head_source.frame - 4'd1;
+    group_before <= head_source.group - 8'd1;
+    group_zero <= head_source.group == 8'd0;
+    group_valid <= head_source.group <= 8'(LAST_GROUP);
   end
 
   assign frame_distance = head.frame - writer_frame;
@@ -218,16 +237,31 @@ module stitch_gather
   // missed frame N + 1 is still known after the writer has closed a group of a later frame.
   row_pointer_t pointer_copy;
   row_pointer_t pointer_previous;
+  logic         previous_load;
+  logic         previous_clock;
+
+  assign previous_load = pointer_copy.valid & (row_pointer.frame != pointer_copy.frame);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_copy <= '0;
-      pointer_previous <= '0;
     end else begin
       pointer_copy <= row_pointer;
-      if (pointer_copy.valid && row_pointer.frame != pointer_copy.frame) begin
-        pointer_previous <= pointer_copy;
-      end
+    end
+  end
+
+  clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (previous_load),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clock)
+  );
+
+  always_ff @(posedge previous_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_previous <= '0;
+    end else begin
+      pointer_previous <= pointer_copy;
     end
   end
 
@@ -957,12 +991,25 @@ module stitch_gather
   assign header_beat = {BEAT_HEADER, 2'b00, head.number, head.frame, head.group, head.rectangles, 26'd0};
   assign trailer_beat = {BEAT_TRAILER, head.number, 14'd0, 27'd0, flags};
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 2; index++) begin
-      if (hold_load[index]) begin
-        held_word[index] <= return_bus;
-      end
+  for (genvar index = 0; index < 2; index++) begin : g_held
+    logic        held_clock;
+    logic [63:0] word_held;
+
+    clock_gate u_held_gate (
+      .clk       (clk),
+      .enable    (hold_load[index]),
+      .scan_en   (scan_en),
+      .gated_clk (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      word_held <= return_bus;
     end
+
+    assign held_word[index] = word_held;
+  end
+
+  always_ff @(posedge clk) begin
     word_data <= (return_bus & {64{select_bus}})
                | (held_word[0] & {64{select_held[0]}})
                | (held_word[1] & {64{select_held[1]}})

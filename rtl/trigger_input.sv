@@ -2,6 +2,7 @@
 module trigger_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        trg_valid,
   input  logic        trg_last,
   input  logic [35:0] trg_data,
@@ -31,9 +32,13 @@ module trigger_input (
   end
 
   // TRANSPORT TO THE CENTER
+  // A beat's last bit and data move on only with the beat, and the set store reads them only
+  // with beat_valid.
   logic        middle_valid;
   logic        middle_last;
   logic [35:0] middle_data;
+  logic        middle_clock;
+  logic        beat_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,9 +50,26 @@ module trigger_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_middle_gate (
+    .clk       (clk),
+    .enable    (pin_valid),
+    .scan_en   (scan_en),
+    .gated_clk (middle_clock)
+  );
+
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (middle_valid),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clock)
+  );
+
+  always_ff @(posedge middle_clock) begin
     middle_last <= pin_last;
     middle_data <= pin_data;
+  end
+
+  always_ff @(posedge beat_clock) begin
     beat_last <= middle_last;
     beat_data <= middle_data;
   end

@@ -1,9 +1,11 @@
 #!/bin/bash
-# Usage: held_set_proof.sh [good|bad]. Proves the gather's word order, then the filter against its
-# copy with the set register's load condition inverted. The bad case must fail both.
+# Usage: held_set_proof.sh [good|bad] [order|filter]. Proves the gather's word order, and the
+# filter against its copy with the set register's load condition inverted, or one of the two. The
+# bad case must fail both.
 set -euo pipefail
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 case=${1:-good}
+tasks=${2:-order filter}
 out=$repo/build/proofs/held_set_$case
 rm -rf "$out"
 mkdir -p "$out"
@@ -38,22 +40,23 @@ filter
 
 [options]
 mode prove
+multiclock on
 
 [engines]
 abc pdr
 
 [script]
-order: read_slang -D FORMAL $repo/rtl/samoa_roi_pkg.sv $gather $repo/tests/cases/held_set_proof.sv --top held_set_order
-filter: read_slang -D FORMAL $repo/rtl/samoa_roi_pkg.sv $repo/rtl/roi_filter.sv $out/roi_filter_mutant.sv $repo/tests/cases/held_set_proof.sv --top held_set_filter
+order: read_slang -D FORMAL $repo/rtl/samoa_roi_pkg.sv $repo/rtl/clock_gate.sv $repo/tests/cases/clock_gate_cell.sv $gather $repo/tests/cases/held_set_proof.sv --top held_set_order
+filter: read_slang -D FORMAL $repo/rtl/samoa_roi_pkg.sv $repo/rtl/clock_gate.sv $repo/tests/cases/clock_gate_cell.sv $repo/rtl/roi_filter.sv $out/roi_filter_mutant.sv $repo/tests/cases/held_set_proof.sv --top held_set_filter
 order: prep -top held_set_order
 filter: prep -top held_set_filter
 # The gather's own check that no trigger arrives while three are queued is taken as given, since
 # the roi store holds three sets. Its other checks, and the filter's, are left out.
-order: chformal -assert -assert2assume a:src=*stitch_gather.sv:131.*
+order: chformal -assert -assert2assume a:src=*stitch_gather.sv:136.*
 order: chformal -assert -remove a:src=*stitch_gather.sv*
 filter: chformal -assert -remove a:src=*roi_filter*.sv*
 # Both filters start from the same state, zeros in the registers without a reset.
 filter: setundef -zero -init
 SBY
 cd "$out"
-timeout 1200 sby -f held_set.sby
+timeout 1200 sby -f held_set.sby $tasks

@@ -24,6 +24,12 @@ module held_set_order
   read_request_t read_request;
   event_word_t   gather_word;
 
+  logic          scan_en;
+  logic          count_gather_conflict;
+  logic          trigger_queued;
+
+  assign scan_en = 1'b0;
+
   stitch_gather u_stitch_gather (.*);
 
   // RESET AT THE START
@@ -108,9 +114,9 @@ module held_set_filter
   logic [1:0]  design_keep;
   logic [1:0]  mutant_keep;
 
-  roi_filter #(.ROI_COUNT(ROI_COUNT)) u_design (.clk, .rst_n, .gather_word, .rectangles, .rectangle_valid,
+  roi_filter #(.ROI_COUNT(ROI_COUNT)) u_design (.clk, .rst_n, .scan_en(1'b0), .gather_word, .rectangles, .rectangle_valid,
                                                  .filter_word(design_word), .filter_keep(design_keep));
-  roi_filter_mutant #(.ROI_COUNT(ROI_COUNT)) u_mutant (.clk, .rst_n, .gather_word, .rectangles, .rectangle_valid,
+  roi_filter_mutant #(.ROI_COUNT(ROI_COUNT)) u_mutant (.clk, .rst_n, .scan_en(1'b0), .gather_word, .rectangles, .rectangle_valid,
                                                         .filter_word(mutant_word), .filter_keep(mutant_keep));
 
   logic started = 1'b0;
