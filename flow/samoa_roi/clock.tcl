@@ -2,10 +2,10 @@
 # core_clk enters at the south center and reaches every bank, table and flop of the strip
 # through a trunk of our own: a one-dimensional H-tree along a line of the channel that no
 # macro crosses, which ends in a few taps for each column of about 300 um. The tree builder
-# then grows a subtree under each tap and under each clock gate, and the taps that come out
-# early are delayed until their mean arrival meets the latest one. The stock tree, one
-# H-tree over the whole strip, routed its branches round the pointer tables and left its
-# gated branches about 0.2 ns ahead of the rest.
+# then grows a subtree under each tap and under each clock gate, its buffers are sized to the
+# slew limit, and the leaves that come out early are delayed until they meet their target.
+# The stock tree, one H-tree over the whole strip, routed its branches round the pointer
+# tables and left its gated branches about 0.2 ns ahead of the rest.
 # reg_clk enters at the east end and stays there.
 #
 # The Liberty fanout limit of 8 binds clock buffers too, so a leaf cluster holds at most 8
@@ -13,15 +13,14 @@
 # afterwards, because moved off the macros by the builder they left leaf wires of over 1 mm.
 # Non-default rules stay off, because repair_timing stops on the tree's rules (ODB-0445),
 # and so do dummy loads, whose inverter the builder cannot find in the layout views (CTS-0118).
-# Sign-off holds every clock pin to 150 ps of slew at the typical corner, about 250 ps at the
-# slow corner where the builder sizes its buffers and wires.
-configure_cts_characterization -max_slew 0.25
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner, about 0.23 ns at the
+# slow corner.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set repeater_distance [expr {400 * $dbu}]
+set repeater_distance [expr {450 * $dbu}]
 set column_width [expr {300 * $dbu}]
 set macro_clearance [expr {5 * $dbu}]
 
@@ -138,8 +137,8 @@ proc pin_location {iterm} {
 
 # CORE_CLK SINKS
 # A clock gate whose registers spread over more than a column gets its own feed from the
-# trunk's first node, since its subtree alone is about as deep as the trunk. Smaller gates
-# count as sinks of their tap.
+# trunk, since its subtree alone is deeper than a tap's. Smaller gates hang on a gate tap of
+# their column.
 set clock_port [lindex [get_property [get_clocks core_clk] sources] 0]
 set clock_net [[$block findBTerm [get_full_name $clock_port]] getNet]
 set registers {}
@@ -155,6 +154,7 @@ set sinks {}
 set gates {}
 set gated_nets {}
 set gated_sinks {}
+set gate_spans {}
 set groups {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -177,20 +177,35 @@ foreach iterm [$clock_net getITerms] {
   }
   lappend gated_nets [$gated getName]
   set xs {}
+  set ys {}
   set gated_pins {}
   foreach load [$gated getITerms] {
     if {$load ne [$iterm getInst] && ![$load isOutputSignal]} {
-      lappend xs [lindex [pin_location $load] 0]
+      lassign [pin_location $load] x y
+      lappend xs $x
+      lappend ys $y
       lappend gated_pins [dict get $sta_pins $load]
     }
   }
   dict set gated_sinks $iterm $gated_pins
+
+  # The tree builder moves every gate to the center of its registers. It is moved there first,
+  # so that its feed or tap ends at the gate. Left where placement put it, the builder moved
+  # each wide gate 0.4 to 1 mm from the end of its feed, with 0.4 ns of slew at its clock pin.
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
   if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $column_width} {
     lappend gates $iterm
+    dict set gate_spans $iterm [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
   } else {
     lappend sinks $iterm
   }
 }
+
+puts "clock: [dict size $gated_sinks] clock gates, [llength $gates] of them wide"
 
 # TRUNK LINE AND COLUMNS
 # The trunk runs along the middle of the widest band of the core that no macro crosses, so
@@ -234,8 +249,11 @@ puts [format "clock: trunk at y %.1f um, %d columns of %.1f um and a center colu
 # tree builder drives macros from the root of a subtree, ahead of its registers.
 # The trunk's first split lies in the middle of the strip, where the writer, gather, filter
 # and packer talk to each other, so the registers within half a column of it form a center
-# column of their own, fed from the center node. Otherwise the two halves of that logic
-# would share nothing below the center node and pay derate on the whole unshared latency.
+# column of their own. Otherwise the two halves of that logic would share nothing below the
+# center node and pay derate on the whole unshared latency.
+# The small gates of each column and side share a tap of their own. Their registers, a gate
+# and a subtree behind the tap, are balanced as a group of their own and do not trail the
+# plain registers of the column.
 set tap_sinks {}
 foreach iterm $sinks {
   lassign [pin_location $iterm] x y
@@ -250,6 +268,9 @@ foreach iterm $sinks {
   } else {
     set side [expr {$y >= $trunk_y ? "north" : "south"}]
   }
+  if {[dict exists $gated_sinks $iterm]} {
+    append side _gates
+  }
   dict lappend tap_sinks [list $column $side] $iterm
 }
 
@@ -260,27 +281,28 @@ set center_net [add_branch $root_net [list $port_x $port_y $port_x $trunk_y $roo
 
 # Each node at the center of a group of columns feeds the centers of its two halves over
 # equal wires, down to one column, whose node feeds the column's taps.
-# The center column's node sits at the center node, behind as many trunk buffers as a
-# column node has, so that it needs few delay cells.
+# The center column's node hangs half a column from the node of the first column east of the
+# center, so it arrives with the column nodes. Fed from the center node behind a stack of four
+# trunk buffers, it came 1.3 ns early and took 26 delay buffers, which scale from the slow to
+# the fast corner as cells do and not as the trunk's wires do, so the center column was still
+# 0.13 ns early at the fast corner.
 set tap_nets {}
-set center_column_net $center_net
-for {set level 0} {$level < $levels} {incr level} {
-  set center_column_net [add_branch $center_column_net [list $root_x $trunk_y $root_x $trunk_y]]
-}
-set nodes [list [list $center_net 0 $columns] [list $center_column_net center center]]
+set trunk_nodes {}
+set nodes [list [list $center_net 0 $columns $center_net]]
 while {[llength $nodes]} {
   set nodes [lassign $nodes node]
-  lassign $node net first last
+  lassign $node net first last parent
   if {$first eq "center"} {
     set x $root_x
   } else {
     set x [expr {$left + ($first + $last) / 2.0 * $column_width}]
+    lappend trunk_nodes [list $first $last $net $parent]
   }
   if {$first ne "center" && $last - $first > 1} {
     set middle [expr {($first + $last) / 2}]
     foreach {low high} [list $first $middle $middle $last] {
       set child_x [expr {$left + ($low + $high) / 2.0 * $column_width}]
-      lappend nodes [list [add_branch $net [list $x $trunk_y $child_x $trunk_y]] $low $high]
+      lappend nodes [list [add_branch $net [list $x $trunk_y $child_x $trunk_y]] $low $high $net]
     }
     continue
   }
@@ -308,12 +330,41 @@ while {[llength $nodes]} {
     lappend tap_nets [$tap_net getName]
     lappend groups [list [$tap_net getName] $pins]
   }
+  if {$first eq $columns / 2} {
+    lappend nodes [list [add_branch $net [list $x $trunk_y $root_x $trunk_y]] center center $net]
+  }
 }
 
 # Wide clock gates
+# A wide gate's subtree spans several columns and is deeper than a tap's, so its feed leaves
+# the trunk one level above the smallest node whose columns hold all its registers. A gate
+# across the middle of the strip is fed from the center node. The feeds of a node leave it
+# through hubs of at most 8 feeds each, which keeps every node within the fanout limit.
+proc node_x {net} {
+  return [lindex [pin_location [$net getFirstOutput]] 0]
+}
+
+set hubs {}
 foreach iterm $gates {
+  lassign [dict get $gate_spans $iterm] low high
+  set feed_net $center_net
+  set covered $columns
+  foreach node $trunk_nodes {
+    lassign $node first last net parent
+    if {$left + $first * $column_width <= $low && $high <= $left + $last * $column_width \
+        && $last - $first < $covered} {
+      set covered [expr {$last - $first}]
+      set feed_net $parent
+    }
+  }
+  set node [$feed_net getName]
+  if {![dict exists $hubs $node] || [llength [[lindex [dict get $hubs $node] end] getITerms]] > 8} {
+    set node_x [node_x $feed_net]
+    dict lappend hubs $node [add_branch $feed_net [list $node_x $trunk_y $node_x $trunk_y]]
+  }
+  set hub [lindex [dict get $hubs $node] end]
   lassign [clear_of_macros {*}[pin_location $iterm]] x y
-  set feed [add_branch $center_net [tap_path $root_x $trunk_y $x $y]]
+  set feed [add_branch $hub [tap_path [node_x $feed_net] $trunk_y $x $y]]
   $iterm disconnect
   $iterm connect $feed
   lappend groups [list [$feed getName] [dict get $gated_sinks $iterm]]
@@ -328,10 +379,17 @@ foreach clock [all_clocks] {
     }
   }
 }
+# The gates stand where they were put above. The builder would move a gate that a feed ends at,
+# and split one whose registers lie in separate clusters into clones on the same feed, so the
+# gates are held in place while it runs.
+foreach iterm [dict keys $gated_sinks] {
+  [$iterm getInst] setPlacementStatus FIRM
+}
 clock_tree_synthesis \
   -clk_nets [join $clock_nets] \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
+  -root_buf sg13g2_buf_4 \
+  -sink_clustering_buffer sg13g2_buf_2 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -342,9 +400,176 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+foreach iterm [dict keys $gated_sinks] {
+  [$iterm getInst] setPlacementStatus PLACED
+}
+
+# SUBTREE ROOTS AND LEVELS
+# The builder starts every subtree with a root buffer of its own a few microns from the tap
+# buffer that drives it. The root is taken out and the tap buffer drives its loads, which
+# saves a stage of latency under every tap.
+# A branch level that fans out by less than the fanout limit allows is a stage of latency
+# with no gain: where every load of a tree buffer is a branch buffer and all of their loads
+# together are no more than 8, the branch buffers are taken out and the tree buffer drives
+# their loads. A level is taken out whole or not at all, so the subtree stays balanced, and
+# only where the loads lie within 400 um of half perimeter, which a buf_16 drives within the
+# slew limit. Wider, a gated subtree's root reached 0.23 ns of slew at its loads.
+proc loads {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+}
+
+proc remove_buffers_below {net insts} {
+  foreach inst $insts {
+    set output [[$inst getFirstOutput] getNet]
+    foreach iterm [loads $output] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [llength $insts]
+}
+
+proc tree_driven {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && ([string match core_clk_tree_* [[$driver getInst] getName]] \
+    || [string match clkbuf_* [[$driver getInst] getName]])}]
+}
+
+set removed 0
+foreach name $tap_nets {
+  set net [$block findNet $name]
+  set roots [lmap iterm [loads $net] {$iterm getInst}]
+  if {[llength $roots] == 1 && [string match clkbuf_* [[lindex $roots 0] getName]]} {
+    incr removed [remove_buffers_below $net $roots]
+  }
+}
+puts "clock: $removed subtree roots taken out"
+
+set collapse_span [expr {400 * $dbu}]
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [tree_driven $net]} {
+      lappend names [$net getName]
+    }
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set branches [lmap iterm [loads $net] {$iterm getInst}]
+    set below [expr {[llength $branches] ? 0 : 9}]
+    set xs [list [lindex [pin_location [$net getFirstOutput]] 0]]
+    set ys [list [lindex [pin_location [$net getFirstOutput]] 1]]
+    foreach inst $branches {
+      if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+        set below 9
+        break
+      }
+      foreach iterm [loads [[$inst getFirstOutput] getNet]] {
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        incr below
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$below <= 8 && $span <= $collapse_span} {
+      incr removed [remove_buffers_below $net $branches]
+      set changed 1
+    }
+  }
+}
+puts "clock: $removed branch buffers taken out"
+
+# The builder hangs a few registers straight on a branch buffer beside its leaf buffers, a
+# stage ahead of the rest of their subtree. Each joins the nearest of those leaves that has
+# room, or else a leaf buffer of its own.
+proc drives_registers {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [loads [$output getNet]] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match *gcp* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved 0
+set leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![tree_driven $net]} {
+    continue
+  }
+  set registers {}
+  set siblings {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match *gcp* [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[drives_registers $inst]} {
+      lappend siblings [[$inst getFirstOutput] getNet]
+    } elseif {![$master isBlock]} {
+      lappend siblings {}
+    }
+  }
+  if {![llength $registers] || ![llength $siblings]} {
+    continue
+  }
+  set siblings [lsearch -all -inline -not -exact $siblings {}]
+  set left_over {}
+  foreach iterm $registers {
+    lassign [pin_location $iterm] x y
+    set best ""
+    foreach leaf $siblings {
+      if {[llength [loads $leaf]] >= 8} {
+        continue
+      }
+      lassign [pin_location [$leaf getFirstOutput]] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf]
+      }
+    }
+    if {$best eq ""} {
+      lappend left_over [list $x $y $iterm]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    incr moved
+  }
+  if {[llength $left_over]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $left_over {lindex $load 0}]] / [llength $left_over]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $left_over {lindex $load 1}]] / [llength $left_over]}]
+    set output [add_buffer [[ord::get_db] findMaster sg13g2_buf_2] $net $x $y]
+    foreach load $left_over {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $output
+    }
+    incr leaves
+  }
+}
+puts "clock: $moved registers moved from branch buffers to leaves, $leaves new leaf buffers"
+
 # FANOUT
 # In a tap's small region the builder's upper branch levels are shorter than the buffer
-# distance and get no buffers, so a subtree root can drive 16 or 32 buffers. The loads of a
+# distance and get no buffers, so a subtree's top can drive 16 or 32 buffers. The loads of a
 # clock net over the fanout limit are split by position among new buffers.
 proc split_fanout {limit} {
   set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -384,16 +609,171 @@ while {[set added [split_fanout 8]]} {
   puts "clock: $added buffers split nets over the fanout limit"
 }
 
+# The buffers above a net, nearest first. A gate is passed through, as delay goes ahead of
+# buffers only.
+proc tree_path {net} {
+  set path {}
+  set driver [[$::block findNet $net] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    } else {
+      lappend path $inst
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
+  return $path
+}
+
+# BUFFER SIZES
+# The builder characterizes its wire segments with the buffer of its list that has the largest
+# capacitance limit, at that buffer's Liberty slew limit of 2.5 ns, and infers its leaf buffer
+# for a wire across the whole core. With buf_8 in its list, nearly all of its 1,900 buffers were
+# buf_8. It now gets buf_2 and buf_4 only, and every tree buffer is then sized here until the
+# slew at each of its loads is at most 0.18 ns at the slow corner, which leaves a fifth of
+# sign-off's limit for the routed wires. Tap buffers and leaves start from buf_2, branches from
+# the builder's size.
+set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_limit 0.18
+
+proc tree_buffers {} {
+  set insts {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::shared_trunk [$inst getName]]} {
+      continue
+    }
+    if {[string match core_clk_tree_* [$inst getName]] || [string match clkbuf_* [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# The tree buffers whose loads see too much slew, each with the next size up. All slews are
+# read before any cell changes, and a changed cell needs a fresh estimate before a buffer can
+# be inserted (EST-0104).
+proc slow_tree_buffers {} {
+  set upsize {}
+  foreach inst [tree_buffers] {
+    set size [lsearch $::clock_buffer_sizes [[$inst getMaster] getName]]
+    if {$size + 1 < [llength $::clock_buffer_sizes] && [load_slew $inst] > $::clock_slew_limit} {
+      lappend upsize $inst [lindex $::clock_buffer_sizes $size+1]
+    }
+  }
+  return $upsize
+}
+
+proc resize {insts} {
+  foreach {inst master} $insts {
+    replace_cell [get_cells [$inst getName]] $master
+  }
+  return [expr {[llength $insts] / 2}]
+}
+
+# The trunk buffers above more than one group stay buf_16. Every sink's latency runs through
+# about ten of them, and one size down adds about 0.05 ns to each. Their spacing is stretched
+# instead to 450 um, the longest that keeps the slew limit, which saves a stage on the longest
+# branches.
+set shared_trunk {}
+foreach group $groups {
+  foreach inst [tree_path [lindex $group 0]] {
+    if {[string match core_clk_tree_* [$inst getName]]} {
+      dict lappend shared_trunk [$inst getName] [lindex $group 0]
+    }
+  }
+}
+set shared_trunk [dict filter $shared_trunk script {name nets} {expr {[llength $nets] > 1}}]
+
+foreach inst [tree_buffers] {
+  if {[drives_registers $inst] || [string match core_clk_tree_* [$inst getName]]} {
+    replace_cell [get_cells [$inst getName]] [lindex $clock_buffer_sizes 0]
+  }
+}
+
+# The builder's subtrees are balanced for buffers of one size. Slew alone gave buf_8 and buf_4
+# side by side on one level of a gated subtree, 0.11 ns apart, so every branch level of a
+# group takes the largest size that any of its buffers needs. Leaves keep their own size,
+# since there the larger load is what calls for the larger buffer. Delay cells count as no
+# level and keep their size.
+proc level_sizes {} {
+  set changes {}
+  foreach group $::groups {
+    set front [lmap iterm [loads [$::block findNet [lindex $group 0]]] {$iterm getInst}]
+    while {[llength $front]} {
+      set branches {}
+      set next {}
+      while {[llength $front]} {
+        set front [lassign $front inst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match *gcp* [$master getName]])} {
+          continue
+        }
+        set below [lmap iterm [loads [[$inst getFirstOutput] getNet]] {$iterm getInst}]
+        if {[string match core_clk_delay_* [$inst getName]]} {
+          lappend front {*}$below
+          continue
+        }
+        lappend next {*}$below
+        set size [lsearch $::clock_buffer_sizes [$master getName]]
+        if {$size >= 0 && ![drives_registers $inst] && ![dict exists $::shared_trunk [$inst getName]]} {
+          lappend branches $inst $size
+        }
+      }
+      if {[llength $branches]} {
+        set largest [tcl::mathfunc::max {*}[dict values $branches]]
+        dict for {inst size} $branches {
+          if {$size < $largest} {
+            lappend changes $inst [lindex $::clock_buffer_sizes $largest]
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $changes
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+while {[resize [slow_tree_buffers]] + [resize [level_sizes]]} {
+  estimate_parasitics -placement
+}
+set sizes {}
+foreach inst [tree_buffers] {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "clock: tree buffers [lsort -stride 2 $sizes]"
+
 # BALANCE
 # Every group (a tap, or a wide gate's feed) is timed by the mean late arrival at its
-# registers. An early group gets delay buffers ahead of its tap or gate, one for each whole
-# 0.1 ns that it lies ahead of its target, until every group lies within 0.1 ns of it. The
+# registers, and an early group is delayed until it lies within 0.1 ns of its target. The
 # registers' target is the latest group.
 # An SRAM's read is the longest path of its bank or table, while its inputs have time to
 # spare, so each SRAM tap is scheduled on its own. Its target splits the difference between
 # its worst input and worst output setup slack, moved no later than the registers' target,
 # no more than 1 ns ahead of it, and no later than the input hold slack allows.
-proc group_arrival {pins} {
+# Inside a group, a leaf whose registers lie 0.1 ns or more ahead of the group's mean is
+# delayed to the mean. The builder's subtrees end one level deeper in some branches than in
+# others, which left the rectangle sets' leaves 0.35 ns apart.
+# The delay that every leaf below a tree buffer needs is put once ahead of that buffer, and the
+# rest further down. It is made of sg13g2_dlygate4sd1_1, about 0.25 ns at the slow corner for
+# 3 uW, where sg13g2_buf_2 gives 0.11 ns for 1.6 uW, and of sg13g2_buf_2 for the rest. The delay
+# cell scales from the slow to the fast corner nearly as the tree's buffers do (2.7 against 2.9
+# times), which the larger delay cells do not.
+proc pins_arrival {pins} {
   set total 0.0
   set count 0
   foreach pin $pins {
@@ -403,7 +783,7 @@ proc group_arrival {pins} {
       incr count
     }
   }
-  return [expr {$total / max(1, $count)}]
+  return [expr {$count ? $total / $count : ""}]
 }
 
 proc worst_pin_slack {pins property} {
@@ -419,7 +799,7 @@ proc worst_pin_slack {pins property} {
 
 proc macro_target {pins latest} {
   set macro [[lindex $pins 0] instance]
-  set clock_arrival [group_arrival $pins]
+  set clock_arrival [pins_arrival $pins]
   set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
   set outputs [get_pins -of_objects $macro -filter "direction == output"]
   set input_setup [worst_pin_slack $inputs slack_max]
@@ -435,6 +815,45 @@ proc macro_target {pins latest} {
   return $target
 }
 
+# The nets below a group's net that drive its registers, each with the registers' pins.
+proc group_leaves {net} {
+  set leaves {}
+  set front [list $net]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    set pins {}
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match *gcp* [$master getName]])} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[$inst getFirstOutput] ne "NULL"} {
+        lappend front [[$inst getFirstOutput] getNet]
+      }
+    }
+    if {[llength $pins]} {
+      dict set leaves [$net getName] $pins
+    }
+  }
+  return $leaves
+}
+
+set delay_cells {sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_2 0.1}
+proc add_delay {inst amount} {
+  lassign [pin_location [$inst findITerm A]] x y
+  set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  set added 0
+  foreach {cell step} $::delay_cells {
+    for {set count [expr {int($amount / $step)}]} {$count > 0} {incr count -1} {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A] -location $location \
+        -buffer_name core_clk_delay_[incr ::delay_count]
+      set amount [expr {$amount - $step}]
+      incr added
+    }
+  }
+  return $added
+}
+
 proc balance_groups {parasitics rounds} {
   set step 0.1
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -442,48 +861,79 @@ proc balance_groups {parasitics rounds} {
     sta::worst_slack_cmd max
     set arrivals {}
     set macros {}
+    set leaves {}
     foreach group $::groups {
       lassign $group net pins
-      dict set arrivals $net [group_arrival $pins]
+      dict set arrivals $net [pins_arrival $pins]
       if {[[[sta::sta_to_db_inst [[lindex $pins 0] instance]] getMaster] isBlock]} {
         dict set macros $net $pins
+      } else {
+        dict set leaves $net [group_leaves [$::block findNet $net]]
       }
     }
-    set latest [tcl::mathfunc::max {*}[dict values [dict remove $arrivals {*}[dict keys $macros]]]]
-    set delays {}
+    set registers [dict remove $arrivals {*}[dict keys $macros]]
+    set last [lindex [lsort -real -stride 2 -index 1 $registers] end-1]
+    set latest [dict get $arrivals $last]
+
+    # What each leaf needs: its group's way to the target, and its own way to the group's mean.
+    set needs {}
     dict for {net arrival} $arrivals {
-      set target $latest
       if {[dict exists $macros $net]} {
-        set target [macro_target [dict get $macros $net] $latest]
+        dict set needs $net [expr {[macro_target [dict get $macros $net] $latest] - $arrival}]
+        continue
       }
-      dict set delays $net [expr {int(($target - $arrival) / $step)}]
+      dict for {leaf pins} [dict get $leaves $net] {
+        set ahead [expr {$arrival - [pins_arrival $pins]}]
+        dict set needs $leaf [expr {$latest - $arrival + ($ahead >= $step ? $ahead : 0.0)}]
+      }
     }
-    set behind [tcl::mathfunc::max {*}[dict values $delays]]
-    puts [format "clock: balance on %s, round %d, group means %.3f to %.3f ns, %d steps behind" \
-      [string trimleft $parasitics -] $round [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $behind]
-    if {$behind < 1} {
-      return
-    }
+    set behind [expr {int([tcl::mathfunc::max {*}[dict values $needs]] / $step)}]
+    puts [format "clock: balance on %s, round %d, group means %.3f to %.3f ns (%s), %d steps behind" \
+      [string trimleft $parasitics -] $round [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $last $behind]
+    set upsize [slow_tree_buffers]
     if {$parasitics eq "-global_routing"} {
       global_route -start_incremental
     }
-    dict for {net count} $delays {
-      set driver [[[$::block findNet $net] getFirstOutput] getInst]
-      lassign [pin_location [$driver findITerm A]] x y
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$driver getName]/A] \
-          -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-          -buffer_name core_clk_delay_[incr ::delay_count]
+
+    # Shared delay goes ahead of the highest buffer whose leaves all need it.
+    set below {}
+    dict for {leaf need} $needs {
+      foreach inst [tree_path $leaf] {
+        dict lappend below $inst $leaf
       }
     }
+    set given {}
+    set added 0
+    if {$behind >= 1} {
+      set order [lsort -integer -decreasing -index 1 [lmap inst [dict keys $below] {list $inst [llength [dict get $below $inst]]}]]
+      foreach item $order {
+        set inst [lindex $item 0]
+        set nets [dict get $below $inst]
+        set shared [tcl::mathfunc::min {*}[lmap net $nets {
+          expr {[dict get $needs $net] - ([dict exists $given $net] ? [dict get $given $net] : 0.0)}
+        }]]
+        if {$shared < $step} {
+          continue
+        }
+        incr added [add_delay $inst $shared]
+        foreach net $nets {
+          dict set given $net [expr {([dict exists $given $net] ? [dict get $given $net] : 0.0) + $shared}]
+        }
+      }
+    }
+    set upsized [resize $upsize]
+    incr upsized [resize [level_sizes]]
+    puts "clock: $added delay cells, $upsized tree buffers upsized"
     if {$parasitics eq "-global_routing"} {
       detailed_placement
       global_route -end_incremental
     }
+    if {!$upsized && $behind < 1} {
+      return
+    }
   }
 }
 
-set_propagated_clock [get_clocks core_clk]
 set delay_count 0
 balance_groups -placement 6
 
@@ -493,4 +943,8 @@ balance_groups -placement 6
 detailed_placement
 global_route -congestion_iterations 50 -allow_congestion
 balance_groups -global_routing 3
-puts "clock: $delay_count delay buffers"
+set sizes {}
+foreach inst [tree_buffers] {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "clock: tree buffers [lsort -stride 2 $sizes], $delay_count delay cells"
