@@ -78,3 +78,14 @@ scan-shift-eco: $(ECO_BUILD)/final.v
 
 clock-report-eco: $(ECO_BUILD)/final.odb
 	$(FLOW_RUN) scripts/clock_report.tcl $< 2>&1 | tee $(ECO_BUILD)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
+
+# REPEATABILITY
+# The rounds again from the same 113 MHz database in a folder of their own, at the same thread
+# count, and the last round's DEF compared with the first build's.
+ECO_REPEAT_BUILD := build/$(BLOCK)_eco_repeat
+.PHONY: eco-repeat
+
+eco-repeat: $(ECO_BUILD)/$(ECO_LAST).def
+	rm -rf $(ECO_REPEAT_BUILD)
+	$(MAKE) --no-print-directory ECO_BUILD=$(ECO_REPEAT_BUILD) $(ECO_REPEAT_BUILD)/$(ECO_LAST).def
+	cmp $(ECO_BUILD)/$(ECO_LAST).def $(ECO_REPEAT_BUILD)/$(ECO_LAST).def

@@ -197,6 +197,44 @@ foreach inst [$block getInsts] {
     [worst_slack $inputs slack_max] [worst_slack $inputs slack_min] [worst_slack $outputs slack_max]]
 }
 
+# CLOCK GATES
+# A gate sits higher in the tree than its registers and sees the clock earlier, so its enable
+# has less time than the registers' own paths. Every gate's enable slack at this corner.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+puts [format "%-60s %8s %8s %8s" gate latency_ns setup_ns hold_ns]
+set worst_setup ""
+set worst_hold ""
+foreach inst $gates {
+  set cell [get_cells [$inst getName]]
+  set enable [get_pins [get_full_name $cell]/GATE]
+  set clock_pin [get_pins [get_full_name $cell]/CLK]
+  set late [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+  if {$late eq "NULL"} {
+    fail "no clock arrival at [get_full_name $clock_pin]"
+  }
+  set setup [worst_slack $enable slack_max]
+  set hold [worst_slack $enable slack_min]
+  if {$setup eq "none" || $hold eq "none"} {
+    fail "the enable of [get_full_name $cell] is not timed"
+  }
+  if {$worst_setup eq "" || $setup < $worst_setup} {
+    set worst_setup $setup
+  }
+  if {$worst_hold eq "" || $hold < $worst_hold} {
+    set worst_hold $hold
+  }
+  puts [format "%-60s %8.3f %8.3f %8.3f" [get_full_name $cell] [sta::time_sta_ui [$late arrival]] $setup $hold]
+}
+if {[llength $gates]} {
+  puts [format "clock gates: %d, worst enable setup slack %.3f ns, worst enable hold slack %.3f ns" \
+    [llength $gates] $worst_setup $worst_hold]
+}
+
 # UTILIZATION
 # At the floorplan from the cell area that it stored, and now from the placed cells, fill
 # and antenna diodes aside.
