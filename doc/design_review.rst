@@ -4,7 +4,7 @@ Samoa-ROI design review
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through
 it. A second reading of the plan added the cases S1 to S5, and the protocol models added M1 and
 M2. The floorplan and clock structure were changed after the second routed pass, and a review of
-that change added F1 and F2. Each row gives the failing case, how
+that change added F1 and F2, and the review of release 1.2's power plan added P1 to P7. Each row gives the failing case, how
 serious it is, the fix now in the specification, and the bench run, model or flow run that covers
 it. Bench runs are named as in the test plan (``+test=NAME``), and models as in the model notes.
 
@@ -161,6 +161,76 @@ Found on the revised floorplan
        setup paths across the middle the derate paid after the reconvergence credit fell from
        a mean of 0.118 ns to 0.068 ns, and the paths paying over 0.1 ns from 184 to 75.
      - signoff-3 (runs/route-third.rst, Derate across the middle)
+
+Found in the power plan
+-----------------------
+
+The power plan of release 1.2 (power note) changes the clock architecture, so it was reviewed in
+the same way from the requirements and the plan alone. P1 to P3 are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1 (serious)
+     - The ring banks' clock energy in their Liberty depends on A_MEN, A_WEN and A_REN
+       together, and the power analysis takes the three pins as independent. With A_REN high
+       only on reads, reads are charged in 0.8% of cycles instead of 6.6%. On release 1.1's
+       database with its workload activity, that change alone lowers the reported power from
+       70.77 to 60.38 mW (ring banks 16.27 to 5.87 mW), while the real saving is the idle
+       charge of 0.354 pJ in 87% of cycles, 0.42 mW.
+     - A_REN stays the inverse of A_WEN, and the line leaves the plan. A change to the state
+       probabilities of a macro's pins is judged on their joint state counts before it is
+       taken.
+     - what-if on release 1.1's database (runs/release12-power.rst)
+   * - P2 (serious)
+     - A gate whose registers spread over more than a column (about 300 um) gets a feed of its
+       own from the center node. Placed as in release 1.1, a bank's return register spans
+       763 um, an output queue entry 1,070 to 1,250 um and a counter 327 to 416 um. Release
+       1.1's scratch-register feed holds 7 ``buf_16`` and 8 balancing ``buf_2``, so about 54
+       such gates would add some 200 ``buf_16`` and 380 ``buf_2``, about 6 mW and 14,000 um2.
+     - A feed drives one gate, so its repeaters are sized for that load and the slew limit
+       rather than as trunk buffers. The feeds, their delay cells and their power are counted
+       on the clock tree database.
+     - clock stage log and power table of the release 1.2 layout (runs/release12-power.rst)
+   * - P3 (serious)
+     - The rectangle copy, the counters and the trigger stages load in every cycle, so they
+       have no load condition to take as the enable. The rectangle copy enabled on a change
+       of the held set keeps the first event's rectangles, because events that do not overlap
+       all take set 0. A counter gated in halves with its carry under the low half's enable
+       never clears the carry, so after HITS_WRITTEN passes 0xFFFF the high half rises in
+       every idle cycle.
+     - The power note lists each gate's enable and why it is exact. A counter's gate opens on
+       an increment, a write or a pending carry.
+     - ``workload`` (consecutive events on set 0), ``make reg-bank-test`` (carry, then idle
+       cycles), ``limits`` (events over 65,535 cycles)
+   * - P4
+     - An idle scan flip-flop takes 3.9 to 4.4 uW and its leaf and branch share 3.1 uW, not
+       2.9 and 1.7 uW. 731 of the 1,889 ``buf_8`` are behind the rectangle-set gates and draw
+       almost nothing, and after the planned gates about 38% of the free leaves remain, so
+       sizing brings 2 to 4 mW rather than 3 to 6. The gates save about 24 mW gross.
+     - The savings are restated per group from the instance power.
+     - power tables of the baseline and of the release 1.2 layout
+   * - P5
+     - Of release 1.1's 276 delay cells, 233 are on register taps, 36 on wide-gate feeds and 7
+       on SRAM taps. Moving the SRAM taps to the registers' arrival adds delay cells and gives
+       up the lead of F1 (table 0's read from +1.55 to about +0.6 ns at 113 MHz).
+     - The line leaves the plan. The count is judged on the clock tree database.
+     - clock stage log, ``make clock-report``
+   * - P6
+     - At the slewiest clock pins the slow-corner slew is 1.64 to 1.66 times the typical, so
+       0.25 ns at the slow corner is 151 to 152 ps at the typical, over sign-off's 150 ps.
+     - Clock buffers are sized to 0.24 ns at the slow corner, before the balancing.
+     - sign-off's clock slew at the typical corner, ``make clock-report``
+   * - P7
+     - A gate with its own feed sees the clock 1.2 to 1.45 ns before its registers, not 0.3 to
+       0.6 ns (0.5 to 0.6 ns holds for gates fed from a tap).
+     - The power note quotes 1.5 ns. Enables from registers keep over 5 ns at 117.5 MHz.
+     - ``make clock-report`` at both corners, sign-off of both revisions
 
 Minor
 -----

@@ -303,6 +303,10 @@ counted 47 clock tree changes. The rounds now leave the start's cells out of the
 Release 1.1
 -----------
 
+The scripts of this section (``eco/release11.mk``, the patch, the patch generator and the
+functional and timing rounds) stay at commit 6d19f2e, where ``make release11`` rebuilds both
+release 1.1 revisions. From release 1.2 the two registers are part of the RTL.
+
 Release 1.1 adds GATHER_CONFLICTS and EVENT_CYCLES_MAX (doc/spec.rst, Release 1.1 registers)
 after netlist freeze, as a functional ECO on both routed revisions of release 1.0. The frozen
 RTL, testbench and flow stay as they are, so ``make`` still builds both release 1.0 databases.
@@ -379,6 +383,17 @@ clean clone of commit e71b995, and both 1.1 revisions passed sign-off with ``--r
 figures are r11-g's, apart from 117.5 MHz, where the antenna repair placed one diode fewer and
 setup read +0.1198 ns against +0.1202 ns, because the timing rounds' detailed routing does not
 repeat exactly.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base layer (power note), so its 117.5 MHz revision needs a round of its own,
+written from the paths of release 1.2's routed 113 MHz database under the same rules: function,
+RTL, macros, pins and grid frozen, clock buffers resized at most, at most 4% of instances
+touched. ``eco/round1.tcl`` is still release 1.0's round until then. Every OpenROAD step of the
+flow and of the rounds runs at the same thread count (``NUM_CORES``, 8), since release 1.1's
+timing rounds gave a different detailed route when built again. ``make eco-repeat`` builds the
+rounds a second time in a folder of their own and compares the last round's DEF.
 
 Earlier open items
 ------------------

@@ -284,17 +284,22 @@ Clock tree
 
 ``core_clk`` enters at the south edge in the center gap and is carried by a trunk of our own
 (``flow/samoa_roi/clock.tcl``): a one-dimensional H-tree of ``sg13g2_buf_16`` along the widest
-band of the channel that no macro crosses, with repeaters at most 400 um apart. The trunk ends in
+band of the channel that no macro crosses, with repeaters at most 450 um apart. The trunk ends in
 16 columns of about 305 um, and each column has a tap on either side of the trunk line, one
 beyond any macro that stands between the line and its registers, and one tap for each SRAM. A
-clock gate whose registers spread over more than a column gets a feed of its own from the center
-node. The tree builder then grows a subtree of ``buf_2`` to ``buf_8`` under each tap and gate, at
-most eight sinks to a buffer. ``reg_clk`` enters at the east end and stays there.
+clock gate whose registers spread over more than a column gets a feed of its own from the
+smallest trunk node that covers them, and smaller gates share a gate tap of their column. The
+tree builder then grows a subtree of ``buf_2`` and ``buf_4`` under each tap and gate, at most
+eight sinks to a buffer, and each buffer is sized to the slew limit (power note, Clock tree).
+``reg_clk`` enters at the east end and stays there.
 
 The trunk's first split lies in the middle of the strip, where the writer, gather, filter and
 packer talk to each other. The registers within half a column of it form a center column of
-their own, fed from the center node through as many trunk buffers as a column node has, so the
-two halves of that logic share their clock down to the column node (design review, F2).
+their own (design review, F2). Until release 1.1 it was fed from the center node through as
+many trunk buffers as a column node has. From release 1.2 its node hangs half a column from the
+node of the first column east of the center, so that it arrives with the column nodes: behind
+the stack of trunk buffers it came 1.3 ns early and took 26 delay cells, which scale between
+corners as cells do and left it 0.13 ns early at the fast corner.
 
 Every tap or gate feed is timed by the mean late arrival at its registers, and early groups get
 ``buf_2`` delay cells ahead of their tap until they lie within 0.1 ns of the latest group, first

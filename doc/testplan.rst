@@ -302,15 +302,12 @@ Not covered
   so the stale table is kept by the rule, and the block may answer a trigger for a frame that was
   never stored, as the model notes decided. The model, which counts frames without wrap,
   predicts an out-of-range event there, so no run drives it.
-- A counter write that loses an increment made in the same core cycle. From the pins the bench
-  cannot tell that cycle from the one before, so such a fault passes the bounds. For
-  GATHER_CONFLICTS the value that a write returns could show it, but a write must then meet a
-  conflict's exact cycle, and only 2 of the 12 writes during walks had a conflict in their
-  window. A GATHER_CONFLICTS write that drops the conflict of its own cycle passed every run.
-- The cycle in which EVENT_CYCLES_MAX takes a length. The pins order an access against the
-  taking of a length, but give the access's own core cycle only as somewhere between request
-  and acknowledge, so a timer that takes its lengths two cycles after the trailer instead of
-  three passed every run.
+- A counter write that loses an increment made in the same core cycle, and the cycle in which
+  EVENT_CYCLES_MAX takes a length. From the pins the bench cannot tell an access's own core
+  cycle, so a GATHER_CONFLICTS write that drops the conflict of its own cycle and a timer that
+  takes its lengths two cycles after the trailer pass every run of the top-level bench. The
+  register block test (below) covers both for GATHER_CONFLICTS and EVENT_CYCLES_MAX. The write
+  rule of the other counters is not tested beyond write, read and reset.
 - The exact cycle of a refusal at the moment a set is freed, and the cycle-level timing of
   STATUS fields.
 - Events of more than 4,096 hits. The trailer count has 14 bits, so it can hold the 8,192 hits
@@ -397,8 +394,43 @@ of our own in ``tests/cases``, which write into ``build/proofs``:
   gather whose word set follows the head trigger in every cycle and on a filter whose set
   register ignores headers, and both fail as they must.
 
-Neither check is part of sign-off, whose count keeps both mutants as survivors. ``make proofs``
-runs both, with their bad cases, and CI runs it.
+Neither check is part of sign-off, whose count keeps both mutants as survivors.
+
+From release 1.2 the filter and the gather have clock gates, so ``held_set_proof.sh`` reads a
+model of the gate cell (``tests/cases/clock_gate_cell.sv``) and proves on every clock edge
+(``multiclock``). The gather's order proof passes in seconds, and its bad case fails. The filter
+proof had not ended after 60 minutes, so mutant 95 (96 in release 1.2's draw) is not shown
+equivalent for release 1.2, and the item is open (signoff/pending). ``make proofs`` runs the
+output-cone check and the order proof with their bad cases, and CI runs it. ``make
+proofs-filter`` runs the filter proof.
+
+Release 1.2's mutant run on the gated RTL caught 29 of 30 and 18 of 20 mutants, with coverage of
+99.8% of lines and 99.6% of branches. Its survivors are mutant 26 (a bit of the entry count,
+mutant 20 above), mutant 96 (the set register's load, mutant 95 above), and mutant 90, the
+gather's ``first_known`` without its reset, which sign-off's prover did not settle in its time
+limit.
+
+Register block test
+-------------------
+
+The top-level bench sees a register access only between request and acknowledge, so it cannot
+tell the core cycle in which a write lands, and two weak designs passed it: a GATHER_CONFLICTS
+write that drops the conflict of its own cycle, and a timer that takes lengths two cycles after
+the trailer instead of three. ``tests/reg_bank_tb.sv`` drives the register block and its event
+timer at their core-side ports in Icarus, checks the acknowledge's edge so that each expected
+value refers to the cycle in which the access landed, and compares every read and every value
+that a write returns with a model of the interface note. It writes GATHER_CONFLICTS with a
+conflict pulse at each offset from -2 to +2, across the carry between the halves and at the wrap,
+reads and writes EVENT_CYCLES_MAX from one to five cycles after a trailer with lengths from 12 to
+131,076 cycles (saturation at 0xFFFF included), runs twelve events at once and 20,000 cycles of
+random traffic, and checks every register's reset value after resets in mid-traffic. A passing
+run makes 2,419 accesses in about 5 s.
+
+``make reg-bank-test-bad`` applies each weak design (``tests/cases/reg_bank_conflict_drop.patch``,
+``tests/cases/event_timer_early.patch``) to a copy of the RTL and passes only if the test fails
+on it with the mismatch of its own register and no other. Fourteen further variants tried while
+the test was written were caught, except a ``length_valid`` without its reset, which changes
+nothing because ``length`` is reset. CI runs both targets.
 
 Two tables with one tag
 -----------------------

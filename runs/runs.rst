@@ -407,6 +407,28 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 50,720
      - 940,463
      - release11-eco
+   * - r12-base
+     - release 1.1 folded at d5d7c35, 113 MHz
+     - flow to GDS and sign-off; failed electrical (one slew pin) and the power goal (70.646 mW)
+     - +0.001
+     - 0.0
+     - +0.046
+     - 0
+     - 0
+     - 50,106
+     - 934,726
+     - release12-power
+   * - r12a
+     - gated RTL of 05:05, old clock tree
+     - flow to GDS, sign-off stopped in DRC; rtl failed (23 registers), power 47.882 mW
+     - +0.001
+     - 0.0
+     - +0.005
+     - 0
+     - 0
+     - 48,581
+     - 947,768
+     - release12-power
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record
