@@ -907,7 +907,6 @@ module stitch_gather
   logic       select_bus;
   logic [1:0] select_held;
   logic       select_header;
-  logic       select_trailer;
   logic [1:0] hold_load;
   logic       output_valid;
   logic [1:0] output_kind;
@@ -921,7 +920,6 @@ module stitch_gather
       select_bus <= 1'b0;
       select_held <= '0;
       select_header <= 1'b0;
-      select_trailer <= 1'b0;
       hold_load <= '0;
       output_valid <= 1'b0;
       output_kind <= WORD_DATA;
@@ -954,7 +952,6 @@ module stitch_gather
       select_bus <= arrive_due;
       select_held <= held_due;
       select_header <= start;
-      select_trailer <= trailer_out;
       hold_load <= held_store;
       output_valid <= item_out | start | trailer_out;
       if (start) begin
@@ -1009,12 +1006,14 @@ module stitch_gather
     assign held_word[index] = word_held;
   end
 
+  // The trailer is selected by the TAIL state, which follows trailer_out by exactly one cycle.
+  // A select register of its own would be a copy of that state bit, and synthesis merges the two.
   always_ff @(posedge clk) begin
     word_data <= (return_bus & {64{select_bus}})
                | (held_word[0] & {64{select_held[0]}})
                | (held_word[1] & {64{select_held[1]}})
                | (header_beat & {64{select_header}})
-               | (trailer_beat & {64{select_trailer}});
+               | (trailer_beat & {64{queue_pop}});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

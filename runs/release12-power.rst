@@ -221,4 +221,23 @@ cores for the next build::
 1,024 of those were the output queue, whose RTL had changed in the working tree since the build.
 Against the RTL that r12a was built from, 23 remain, all bits of the gather's word that its
 trailer beat sets (``gather_word[0..4]`` and ``[46..63]``), while the equivalence check of the
-same netlist passes. The cause is not found yet (signoff/pending).
+same netlist passes.
+
+The check pairs registers by name and models each clock gate as a latch that holds its enable.
+The gather's ``select_trailer`` register loads ``trailer_out``, and so does the TAIL bit of its
+one-hot state machine, which is entered only from DRAIN, so synthesis merged the two. In release
+1.2 the merged flip-flop also drives the enables of the gather queue's clock gates, and the check
+then ties it to the RTL's TAIL state and leaves the RTL's ``select_trailer`` without a partner,
+free in its cycles, so every bit that the trailer sets reads as different. Two controls on the
+r12a RTL showed it: with the queue's gates back in release 1.1's form the check passed, and with
+only the flip-flop's name changed it failed on the same 23 bits. The merge itself is sound,
+since the two are equal in every reachable state.
+
+The trailer is now selected by the TAIL state itself (``queue_pop``), which has the same value in
+every cycle, and the separate register is gone. On the patched RTL, sign-off's rtl, equiv and
+bench checks passed on a placed database of it (7 of 7 rtl items, 16 of 16 bench runs, 2,067
+cycles, latency 7), and the rtl check passed on r12a's unchanged layout too, whose netlist
+already held the merged register. Two points stay undecided in every passing run
+(``g_bank[0].write_lane[75]`` and ``u_frame_writer.even_word_w1[75]``, the even lane's bank bit
+under its new gate, which needs the invariant that the odd word's bank is one above the even
+word's); 64 random runs of 20,000 cycles agree on them.

@@ -31,7 +31,7 @@ held and no more cell area than release 1.1 at 113 MHz.
 - Trial r12a: the gated RTL of 05:05 with the old clock tree. Sign-off's power, slack and
   electrical checks passed at 47.882 mW (clock 18.6, sequential 10.8, macros 13.8, logic 4.7),
   setup +0.0005 ns, hold +0.005 ns. Its whole sign-off passed every check that finished but rtl
-  (DRC was stopped), see below.
+  (DRC was stopped), and its clock tree took the cell area over release 1.1's.
 - Trial r12b: the gated RTL of 06:00 with the new clock tree (before the packer's second set of
   select copies). At the clock stage on the baseline's placement the new tree took the core_clk
   tree from 21.9 to 12.2 mW (an estimate with release 1.1's activity, runs/release12-power.rst).
@@ -41,9 +41,11 @@ held and no more cell area than release 1.1 at 113 MHz.
 Open, and not yet run: the whole `make signoff` of release 1.2 from an empty build folder, its
 117.5 MHz ECO round (`eco/round1.tcl` is still release 1.0's round, written from that database's
 paths), the repeat of that round (`make eco-repeat`), the views and the pin comparison of the
-views (`make pins-check`), and the items in signoff/pending: sign-off's rtl check differs from
-the RTL on 23 bits of the gather's word (the trailer's bits) on trial r12a, the filter half of
-the held set proof does not end, and `make fit-rc-check` fails (0.331 ns against 0.1 ns).
+views (`make pins-check`), and the items in signoff/pending: the filter half of the held set
+proof does not end, and `make fit-rc-check` fails (0.331 ns against 0.1 ns). Sign-off's rtl check
+failed on trial r12a on 23 bits of the gather's word, from a register that synthesis merged with
+a state bit that now also drives clock gates; the trailer select was changed to use that state
+bit, and the check then passed on a placed database (runs/release12-power.rst).
 
 Releases 1.0 and 1.1 are signed off and stay buildable at commit 6d19f2e:
 
