@@ -83,10 +83,15 @@ proc join_diodes {master reach} {
     if {$nearest eq "" || [$nearest getGroup] eq "NULL"} {
       continue
     }
+    # A diode that joins a fence is drawn inside it first, since a member that starts outside
+    # its fence stops the detailed placer (DPL-0017).
     set group [$nearest getGroup]
+    set master [$inst getMaster]
     foreach box [[$group getRegion] getBoundaries] {
       if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
         $group addInst $inst
+        $inst setLocation [expr {max([$box xMin], min([$box xMax] - [$master getWidth], $x))}] \
+          [expr {max([$box yMin], min([$box yMax] - [$master getHeight], $y))}]
         lappend nets $net
         break
       }
