@@ -405,10 +405,10 @@ output-cone check and the order proof with their bad cases, and CI runs it. ``ma
 proofs-filter`` runs the filter proof.
 
 Release 1.2's mutant run on the gated RTL caught 29 of 30 and 18 of 20 mutants, with coverage of
-99.8% of lines and 99.6% of branches. Its survivors are mutant 26 (a bit of the entry count,
+99.8% of lines and 99.6% of branches. Its survivors were mutant 26 (a bit of the entry count,
 mutant 20 above), mutant 96 (the set register's load, mutant 95 above), and mutant 90, the
 gather's ``first_known`` without its reset, which sign-off's prover did not settle in its time
-limit.
+limit. The run after the gather's trailer select change (commit c2fd776) left 26 and 96.
 
 Register block test
 -------------------

@@ -241,3 +241,68 @@ already held the merged register. Two points stay undecided in every passing run
 (``g_bank[0].write_lane[75]`` and ``u_frame_writer.even_word_w1[75]``, the even lane's bank bit
 under its new gate, which needs the invariant that the odd word's bank is one above the even
 word's); 64 random runs of 20,000 cycles agree on them.
+
+Clock gates with the new tree (r12b)
+------------------------------------
+
+Run r12b built the gated RTL as it stood at 06:00 (commit f281454 without the packer's second set
+of select copies and without the trailer select change) through the flow with the clock tree of
+commit 73d5926, in its own build folder. The flow's extraction read setup +0.423 ns and hold
++0.042 ns at 8.8496 ns. Sign-off's power, slack and electrical checks on it (a scratch
+configuration naming its files) passed::
+
+    PASS  electrical   19 of 19 items passed, 646 s
+    PASS  slack        39 of 39 items passed, 648 s
+    PASS  power        4 of 4 items passed, 730 s
+    PASS  clocks       16 of 16 items passed, 930 s
+    figures: power_mw=37.773 period_ns=8.8496 setup_slack_ns=0.42343 hold_slack_ns=0.044681
+
+That is 37.773 mW, 47% below the baseline and 37% below the goal of
+60.2 mW. The cells take 923,965 um2, 16,300 um2 under release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - r12-base (mW)
+     - r12a (mW)
+     - r12b (mW)
+   * - Registers, free and gated
+     - 25.62
+     - 10.70
+     - 10.58
+   * - Clock leaves and branches
+     - 16.83
+     - 7.45
+     - 3.52
+   * - Trunk, taps and gate feeds
+     - 3.40
+     - 7.38
+     - 3.70
+   * - Balancing delay cells
+     - 1.26 (393)
+     - 3.29 (1,033)
+     - 1.15 (672)
+   * - SRAMs
+     - 16.64
+     - 13.79
+     - 13.79
+   * - Logic, gates, SRAM taps, ``reg_clk``
+     - 6.90
+     - 5.27
+     - 5.03
+   * - Total
+     - 70.65
+     - 47.88
+     - 37.77
+
+The leaves are now mostly ``buf_2`` (1,385 of 1,638) and the branches ``buf_4``; the trunk keeps
+49 ``buf_16`` where several groups share it, and its feeds and taps are ``buf_2`` and ``buf_4``.
+The wide gates' feeds still need balancing, so the tree has 672 delay cells (259 of them
+``dlygate4sd1_1``), more than the baseline's 393 but at less power.
+
+The ECO start of r12b at 8.5106 ns read setup +0.084 ns, hold +0.069 ns slow and +0.042 ns fast
+on its own extraction (``make eco`` with r12b as ``ECO_START``). Release 1.0's round, run on it
+unchanged, added six cells, improved nothing and was not taken, so the 117.5 MHz revision of that
+layout would be the 113 MHz layout itself. That is a trial: release 1.2's own round and its
+sign-off at 8.5106 ns have not run.

@@ -429,6 +429,17 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 48,581
      - 947,768
      - release12-power
+   * - r12b
+     - gated RTL of 06:00, new clock tree
+     - flow to GDS; sign-off's power, slack and electrical passed, 37.773 mW; at 8.5106 ns +0.084
+     - +0.423
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 48,883
+     - 923,965
+     - release12-power
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record

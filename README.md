@@ -10,10 +10,11 @@ registers (GATHER_CONFLICTS, EVENT_CYCLES_MAX) on a register port. It is a flat 
 SG13G2, built for 113 MHz, and its 117.5 MHz revision is made by timing ECO rounds on the routed
 113 MHz database.
 
-![Routed layout, 4.96 mm by 1.06 mm](runs/route-third.png)
+![Routed layout, 4.96 mm by 1.06 mm](runs/release12-r12b.png)
 
-The picture is the GDS of release 1.0's closing run (runs/route-third.rst): twelve ring banks in
-two rows, the three pointer tables in one row across the channel, split by the center gap.
+The picture is the GDS of release 1.2's trial layout r12b (runs/release12-power.rst): twelve ring
+banks in two rows, the three pointer tables in one row across the channel, split by the center
+gap, at release 1.0's outline.
 
 ## Status
 
@@ -33,10 +34,13 @@ held and no more cell area than release 1.1 at 113 MHz.
   setup +0.0005 ns, hold +0.005 ns. Its whole sign-off passed every check that finished but rtl
   (DRC was stopped), and its clock tree took the cell area over release 1.1's.
 - Trial r12b: the gated RTL of 06:00 with the new clock tree (before the packer's second set of
-  select copies). At the clock stage on the baseline's placement the new tree took the core_clk
-  tree from 21.9 to 12.2 mW (an estimate with release 1.1's activity, runs/release12-power.rst).
-- Build r12c: `make gds` of commit 626b4eb, the RTL and flow of this landing, was started in
-  this session and had not reached GDS at the landing.
+  select copies and the trailer select change). Sign-off's power, slack, electrical and clocks
+  checks passed at 37.773 mW, 47% below the baseline (clock tree 8.4 mW, registers 10.6, SRAMs
+  13.8, logic 4.7), setup +0.423 ns and hold +0.045 ns at 113 MHz, with 923,965 um2 of cells.
+  At 8.5106 ns its own extraction read +0.084 ns before any ECO round.
+- Build r12c: `make gds` of commit 626b4eb stopped in detailed routing on an antenna diode that
+  joined a bank front from outside it (DPL-0017), which commit 74d6a46 mends; it was resumed from
+  its global route and had not reached GDS at the landing.
 
 Open, and not yet run: the whole `make signoff` of release 1.2 from an empty build folder, its
 117.5 MHz ECO round (`eco/round1.tcl` is still release 1.0's round, written from that database's
