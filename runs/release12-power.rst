@@ -301,6 +301,11 @@ The leaves are now mostly ``buf_2`` (1,385 of 1,638) and the branches ``buf_4``;
 The wide gates' feeds still need balancing, so the tree has 672 delay cells (259 of them
 ``dlygate4sd1_1``), more than the baseline's 393 but at less power.
 
+The project's own checks ran on r12b's final netlist. The scan shift (``scripts/scan_shift.sh``)
+passed through all nine chains, 1,051 or 1,052 flip-flops on each core chain and 81 on the
+``reg_clk`` chain, with every gate opened by ``scan_en``, and the four-state reset check
+(``scripts/xcheck.sh``) found no unknown control output after reset.
+
 The ECO start of r12b at 8.5106 ns read setup +0.084 ns, hold +0.069 ns slow and +0.042 ns fast
 on its own extraction (``make eco`` with r12b as ``ECO_START``). Release 1.0's round, run on it
 unchanged, added six cells, improved nothing and was not taken, so the 117.5 MHz revision of that
