@@ -223,6 +223,12 @@ Against the RTL that r12a was built from, 23 remain, all bits of the gather's wo
 trailer beat sets (``gather_word[0..4]`` and ``[46..63]``), while the equivalence check of the
 same netlist passes.
 
+The bench on the netlists (sign-off's gatesim: every bench run from three random starts and from
+all ones, on the synthesized and the final netlist) passed on r12a, 24 of 24 items. In its run
+folder all 48 runs of each netlist print ``BENCH PASS``, and the four workload runs on the final
+netlist print ``FIGURE event_cycles 2067`` and ``FIGURE read_latency_cycles 7``, as the RTL does.
+No disagreement between Verilator on the RTL and a netlist was seen, as it was not on r12-base.
+
 The check pairs registers by name and models each clock gate as a latch that holds its enable.
 The gather's ``select_trailer`` register loads ``trailer_out``, and so does the TAIL bit of its
 one-hot state machine, which is entered only from DRAIN, so synthesis merged the two. In release
