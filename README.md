@@ -42,6 +42,30 @@ held and no more cell area than release 1.1 at 113 MHz.
   joined a bank front from outside it (DPL-0017), which commit 74d6a46 mends; it was resumed from
   its global route and had not reached GDS at the landing.
 
+Release 1.2 so far, beside release 1.1 (r12b is a trial of the gated RTL before its last two RTL
+commits, not signed off; its 117.5 MHz figures are the flow's own extraction with no round):
+
+| Target | Limit or goal | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) | 1.2 trial r12b, 113 MHz | 1.2 trial r12b at 8.5106 ns |
+|---|---|---|---|---|---|
+| Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | 2,067 cycles | 2,067 cycles (bench, RTL) | the same RTL |
+| Read latency | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles (bench, RTL) | the same RTL |
+| Setup, slow corner, with OCV | WNS 0 or better | +0.123 ns | +0.120 ns | +0.423 ns (sign-off slack check) | +0.084 ns (flow) |
+| Hold | 0 or better | +0.047 ns | +0.043 ns | +0.045 ns (sign-off) | +0.042 ns fast (flow) |
+| Power on the workload | 60.2 mW and 61.8 mW | 70.8 mW | 72.7 mW | 37.8 mW (sign-off power check) | not run |
+| Cell area | at most 940,287 um2 at 113 MHz | 940,287 um2 | 940,463 um2 | 923,965 um2 | |
+| Outline | release 1.0's | 4,957.92 by 1,058.40 um | the same | the same | the same |
+| Sign-off | SIGNOFF PASS | PASS | PASS | not run | not run |
+
+Power by group at 113 MHz, from sign-off's instance power (runs/release12-power.rst):
+
+| Group | Baseline r12-base (mW) | Trial r12b (mW) |
+|---|---|---|
+| Registers | 25.6 | 10.6 |
+| Clock tree cells | 21.8 | 8.4 |
+| SRAMs | 16.6 | 13.8 |
+| Logic and the rest | 6.6 | 5.0 |
+| Total | 70.6 | 37.8 |
+
 Open, and not yet run: the whole `make signoff` of release 1.2 from an empty build folder, its
 117.5 MHz ECO round (`eco/round1.tcl` is still release 1.0's round, written from that database's
 paths), the repeat of that round (`make eco-repeat`), the views and the pin comparison of the
@@ -115,8 +139,9 @@ The test command is `.ci/run`, which runs:
   surviving mutants that the pins cannot show, each with its bad case (doc/testplan.rst,
   Surviving mutants)
 
-A run of `.ci/run` in a clean clone of commit 626b4eb with an empty HOME on 15 cores, beside two
-layout runs, passed all seven steps in 13 minutes 28 seconds.
+A run of `.ci/run` in a clean clone of commit 374bade with an empty HOME on 15 cores, beside a
+layout run, passed all seven steps in 12 minutes 33 seconds. The commits after it change
+documents and records only.
 
 Outside CI:
 
