@@ -24,7 +24,7 @@ Serious
        full rate a 4,096-hit event takes about 3,170 cycles, against 2,260.
      - The writer shows its next banks at W1, and the gather issues the oldest of its next three
        readable words whose bank is free. The reorder stage puts them back in order.
-     - ``workload`` (FIGURE event_cycles under the worst writer patterns), model
+     - ``workload`` (FIGURE event_cycles under the workload's writer patterns), model
        ``gather_pipeline``
    * - R2
      - The half-word write keyed on the group's count loses or never writes a hit when a group

@@ -86,7 +86,9 @@ A link word with ``hitN_valid`` high is taken in that cycle. Bit 31 tells a hit 
 The sensor is read in 192 row groups of four rows, so row ``r`` lies in group ``r / 4``. A marker
 ends one group on its link. A group is closed when all four links have sent their marker for it.
 No link sends any word of group ``g + 1``, hit or marker, before every link has sent its marker
-for group ``g``. Group 191 is the last group of a frame, and its close is a frame boundary.
+for group ``g``, nor in the cycle of the last of these markers. Such a word damages a running
+frame, and while the block searches for a boundary (after reset or a damage) it is ignored.
+Group 191 is the last group of a frame, and its close is a frame boundary.
 
 Storage order
 ~~~~~~~~~~~~~
@@ -98,8 +100,9 @@ Synchronization after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``rst_n`` the block stores nothing until it has seen a frame boundary, that is a marker for
-group 191 on every link. The frame that starts there takes the tag of link 0's marker plus one
-(modulo 16), and it is the first frame stored. Every later frame takes the previous tag plus one.
+group 191 on every link. The frame that starts there takes the tag of link 0's last group-191
+marker before the boundary plus one (modulo 16), and it is the first frame stored. Every later
+frame takes the previous tag plus one.
 
 Errors on the links
 ~~~~~~~~~~~~~~~~~~~
@@ -112,11 +115,13 @@ A frame is damaged by any of these:
 
 The block then marks the frame's table damaged, stores nothing more, and waits for the next frame
 boundary (a marker for group 191 on every link, counted from the error on). It resumes with the
-tag of link 0's marker plus one. Frames between the damaged one and the resumed one have no table.
+tag of link 0's last group-191 marker before the boundary plus one. Frames between the damaged
+one and the resumed one have no table.
 When a frame starts, the block also clears the table of every frame whose tag is not one or two
 below the new frame's tag (modulo 16). Only a resumption leaves such a table, and clearing it
 keeps one tag from naming two tables. A trigger for a frame whose table was cleared is out of
-range, and an event that still needs such a table ends with the overwritten flag.
+range, and an event that still needs such a table ends with the overwritten flag. An event that
+has not yet found its frames is out of range.
 
 Hits past the 4,096th of a frame are dropped and counted, and the frame is marked truncated.
 
@@ -201,7 +206,8 @@ Trailer flags
      - frame N was truncated, or frame N + 1 was truncated in groups 0 to T - 1
    * - 2
      - link error
-     - frame N is damaged, or frame N + 1 was damaged or missed before group T - 1 closed
+     - frame N is damaged, or frame N + 1 was damaged or missed before group T - 1 closed (never
+       for T = 0)
    * - 3
      - overwritten
      - the writer reused ring space or a table that the event still needed
@@ -210,14 +216,15 @@ Trailer flags
      - the trigger had more rectangles than ``ROI_COUNT``
 
 The frame distance is taken when the event starts, against the frame the writer is storing. An
-event whose frame N + 1 has not started waits for it.
+event whose frame N + 1 has not started waits for it, unless frame N is damaged.
 
 An event that ends early returns a prefix of its hits in ring order:
 
 - With the link-error flag because frame N + 1 was damaged or missed before group T - 1 closed,
   it returns every hit up to the end of the last group that closed.
 - With the overwritten flag, it returns the hits that it read before the writer took their place.
-  This is the outcome of a long low ``evt_ready``.
+  The truncated and link-error flags are those known when the event ended. This is the outcome
+  of a long low ``evt_ready``.
 
 Register port
 -------------
@@ -226,8 +233,9 @@ An access is a four-phase handshake synchronous to ``reg_clk``. The master sets 
 ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds them until ``reg_ack`` is 1. The
 block raises ``reg_ack`` with ``reg_rdata`` valid (for a read) and holds both until the master
 drops ``reg_req``. It then drops ``reg_ack``. The master raises the next request only after
-``reg_ack`` is 0. The access itself is made in the core domain, so it takes a few ``reg_clk``
-cycles. Registers are 32 bits wide and addressed by word. An address that is not listed reads 0,
+``reg_ack`` is 0. The access itself is made in the core domain, and ``reg_ack`` rises at most four
+``reg_clk`` cycles after the rising edge of ``reg_clk`` that takes ``reg_req``. Registers are 32
+bits wide and addressed by word. An address that is not listed reads 0,
 and a write to it is acknowledged and ignored. A write also returns data: ``reg_rdata`` holds the
 register's value in the core cycle of the write, before the write takes effect.
 
@@ -253,8 +261,8 @@ register's value in the core cycle of the write, before the write takes effect.
      - STATUS
      - RO
      - 0x00000000
-     - [0] synchronized, [4:1] frame being written, [7:5] rectangle sets held,
-       [10:8] table valid, [13:11] table damaged, [16:14] table truncated
+     - [0] synchronized, [4:1] frame being written, [7:5] rectangle sets held, one bit for
+       each set, [10:8] table valid, [13:11] table damaged, [16:14] table truncated
    * - 0x03
      - ROW_POINTER
      - RO

@@ -282,6 +282,8 @@ What we decided
   unread word. A read is due in a cycle with three of them and a credit in hand.
 
 One hazard is open. While a run of empty groups closes one a cycle in the table of frame N + 1,
-the writer holds that table in every cycle, so the gather's read of E waits until the run ends,
-up to the rest of the frame. No model bounds that wait. It delays the trailer of an event that
-follows the writer, and it is worth a bench case.
+the writer holds that table in every cycle, so the gather's read of E waits until the run ends.
+The wait is up to one cycle for each empty group of frame N + 1 that closes after group T - 1, at
+most 191 cycles (T = 1), and the throughput budget of the specification covers it with about 2 of
+its 212 cycles to spare at 113 MHz. No model checks that bound. It delays the trailer of an event
+that follows the writer, and it is worth a bench case.

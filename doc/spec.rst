@@ -142,9 +142,10 @@ pulses in p+4. From the last marker of a group to the row pointer update is four
 
 A group closes when every link has given its marker for it and its last hit has been written.
 A word of group g + 1 in the same cycle as the last marker of g damages the frame, since the open
-group is still g in that cycle. Errors take effect in link order within a cycle: hits on lower
-links of that cycle are stored and counted, the faulty word is not stored, and group-191 markers
-count towards the next boundary only on links after the faulty one.
+group is still g in that cycle. Errors take effect in link order within a cycle, and the open
+group does not close in that cycle. Hits on lower links of that cycle are stored and counted, the
+faulty word is not stored, and group-191 markers count towards the next boundary only on links
+after the faulty one.
 When the group ends on an odd address, the held hit is written as a low half-word (mask bits
 [31:0]), whatever the group's count, and the next group's first hit rewrites the whole word from
 the held copy. An empty group that ends on an odd address does not rewrite that half-word. The
@@ -205,7 +206,8 @@ For the trigger at the head the gather:
 1. checks the range: T at most 191, the writer synchronized, and N - W in -2 to +1 (modulo 16),
    where W is the frame being written. Otherwise the event is a header and a trailer with the
    out-of-range flag.
-2. waits until frame N + 1 has started (its table is open) or is known missed.
+2. waits until frame N + 1 has started (its table is open) or is known missed (a damaged frame N
+   ends the event at once, without this wait).
 3. finds N and N + 1 among the three tag registers. A missing N gives out of range, a damaged N
    gives an event with the link-error flag and no hits.
 4. reads S and E from the tables (or tag registers for T = 0), each once its group has closed.
@@ -233,13 +235,13 @@ of three 4,096-hit frames is read in full.
 A table read still in flight when an event ends returns in the next cycle and is dropped. The
 next event starts only after the tail cycle, so a return can never reach it.
 
-Missed and damaged frames. The event waits while the writer is on frame N - 1 or N. It goes on
-when frame N + 1's table is open, or when the writer is on any other frame, in which case N + 1
-was missed. A damaged frame N ends the event at once with the link-error flag and no hits. When
-N + 1 is damaged or missed before group T - 1 closed, E is the end of the last group of N + 1
-that closed (or of N, if none did). The gather keeps a copy of the row pointer as it last stood in
-each frame for this, which relies on the writer raising a table's damaged bit no earlier than the
-row pointer update of the last group closed before the damage.
+Missed and damaged frames. The event waits while the writer is on frame N - 1 or an undamaged
+frame N. It goes on when frame N + 1's table is open, or when the writer is on any other frame,
+in which case N + 1 was missed. A damaged frame N ends the event at once with the link-error flag
+and no hits. When N + 1 is damaged or missed before group T - 1 closed, E is the end of the last
+group of N + 1 that closed (or of N, if none did). The gather keeps a copy of the row pointer as it
+last stood in each frame for this, which relies on the writer raising a table's damaged bit no
+earlier than the row pointer update of the last group closed before the damage.
 
 Output credits. The output buffer holds 16 beats. The gather keeps a credit count that starts at
 16. It takes one credit for each word read, and three when it starts an event (header, trailer,
@@ -251,9 +253,10 @@ a credit in hand, so the read pipeline never stalls, and a low ``evt_ready`` sto
 Front end. In a quiet window (no link traffic and no event in progress) the first read of an event
 is presented 10 cycles after the trigger's last beat at the pins: three trigger input stages, the
 set store's trigger register, and six gather cycles for the range check, the two table reads and
-the first issue. A writer that holds the table port adds a cycle. This front-end latency is
-subtracted from the measured trigger-to-first-hit latency to give the read latency of the read
-path above.
+the first issue. The writer holds a table in every cycle in which it writes an entry, and empty
+groups close one a cycle, so a read of S or E waits as long as such a run lasts. This front-end
+latency is subtracted from the measured trigger-to-first-hit latency to give the read latency of
+the read path above.
 
 Reorder. Words carry a 3-bit order number, since the held and arriving words lie within five
 places of the next one due. Only the oldest of the three look-ahead words may be read for one
@@ -306,13 +309,17 @@ cycles at the base clock.
   lies in a free bank, so the look-ahead issues a read in every cycle in which three words are
   readable. No writer pattern costs a read cycle.
 - The event start costs the front end, two table reads and the first read, about 20 cycles.
+- The read of E waits up to one cycle for each empty group of frame N + 1 that closes after group
+  T - 1, and the walk waits with it. That is up to 191 cycles (T = 1), which leaves about 2 of the
+  212 cycles at 113 MHz.
 - The output buffer drains one beat a cycle, so with ``evt_ready`` high the credits never stop
   the gather. The credit loop (read issue to beat leaving the buffer) is 8 cycles, and 16 credits
   cover it with room for the three event credits.
 
-An event therefore takes about 2,070 cycles, within 2,260. The testbench's workload run measures
-it as the cycles from a trigger's last beat to its trailer, under the worst writer patterns, and
-prints it as ``FIGURE event_cycles``. The same run prints ``FIGURE read_latency_cycles``, the
+An event therefore takes about 2,070 cycles, and about 2,258 after the longest run of empty
+groups, within 2,260. The testbench's workload run measures the first figure as the cycles from a
+trigger's last beat to its trailer, with frame N + 1 complete when the trigger arrives, and prints
+it as ``FIGURE event_cycles``. The same run prints ``FIGURE read_latency_cycles``, the
 trigger-to-first-hit latency in a quiet window less the front-end latency, which must be at most 8.
 
 Clocks and resets

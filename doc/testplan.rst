@@ -120,7 +120,7 @@ Runs
      - Core cycles
    * - ``+test=workload``
      - 17 frames in 20 us slots (2,260 cycles at 113 MHz), each ending 40 cycles before its slot
-       ends. Frames of 4,096 hits at full rate alternate with the writer's worst patterns:
+       ends. Frames of 4,096 hits at full rate alternate with other writer patterns:
        four hits every second and every third cycle, 1.5 hits a cycle, one link at full rate, and
        groups of 1 to 62 hits. One trigger a frame, for (N, T) right after the burst that
        completes frame N + 1, with an all-inclusive rectangle alone or among 31 random ones. T is

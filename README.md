@@ -100,7 +100,8 @@ sign-off). Their figures:
 | Cells | 31,000 planned | 33,747 logic cells at synthesis, 48,083 placed | 48,084 placed | 35,263 logic cells at synthesis, 50,700 placed | 50,720 placed |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS (`--release`) | PASS (`--release`) |
 
-Power and IR drop are on the bench's workload at the typical corner.
+Throughput is the longest event of the bench's workload, and power and IR drop are on that
+workload at the typical corner.
 
 ## Layout of the repository
 
