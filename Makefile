@@ -12,6 +12,7 @@ include flow/views.mk
 -include model/model.mk
 include eco/eco.mk
 include tests/reg_bank.mk
+include tests/event_cases.mk
 include tests/gate_duty/gate_duty.mk
 
 bench:

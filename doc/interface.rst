@@ -116,12 +116,16 @@ A frame is damaged by any of these:
 The block then marks the frame's table damaged, stores nothing more, and waits for the next frame
 boundary (a marker for group 191 on every link, counted from the error on). It resumes with the
 tag of link 0's last group-191 marker before the boundary plus one. Frames between the damaged
-one and the resumed one have no table.
-When a frame starts, the block also clears the table of every frame whose tag is not one or two
-below the new frame's tag (modulo 16). Only a resumption leaves such a table, and clearing it
-keeps one tag from naming two tables. A trigger for a frame whose table was cleared is out of
-range, and an event that still needs such a table ends with the overwritten flag. An event that
-has not yet found its frames is out of range.
+one and the resumed one have no table. A resumption from damaged frame D onto tag R skips
+(R - D - 1) modulo 16 frames, so a resumption onto the damaged frame's own tag skips 15.
+
+When a frame starts, the block clears the table of every frame that is not one or two frames
+before it, counting the frames that a resumption skipped. After a resumption that skipped k
+frames, the damaged frame keeps its table only for k of 0 or 1, and the frame before it only for
+k = 0. Only a resumption leaves such a table, and clearing it keeps one tag from naming two
+tables. A trigger for a frame whose table was cleared is out of range, and an event that still
+needs such a table ends with the overwritten flag. An event that has not yet found its frames is
+out of range.
 
 Hits past the 4,096th of a frame are dropped and counted, and the frame is marked truncated.
 
@@ -199,8 +203,9 @@ Trailer flags
      - Set when
    * - 0
      - out of range
-     - T is over 191, the block has not synchronized, N is more than two frames behind or more
-       than one ahead of the frame being written, or frame N has no table. The event has no hits.
+     - T is over 191, the block had not synchronized when the trigger entered the queue, N is
+       more than two frames behind or more than one ahead of the frame being written, or frame N
+       has no table. The event has no hits.
    * - 1
      - truncated
      - frame N was truncated, or frame N + 1 was truncated in groups 0 to T - 1
@@ -215,8 +220,13 @@ Trailer flags
      - rectangles dropped
      - the trigger had more rectangles than ``ROI_COUNT``
 
-The frame distance is taken when the event starts, against the frame the writer is storing. An
-event whose frame N + 1 has not started waits for it, unless frame N is damaged.
+The frame that a trigger names is fixed as the trigger enters the gather's queue, four cycles
+after its last beat at the pins. The frame distance is taken then, against the frame being
+written, and every frame that starts while the trigger waits adds to it, with the frames that a
+resumption skipped. The range is judged on that distance when the event starts, and again at each
+frame start while the event waits for frame N + 1. A tag that comes round again therefore never
+names a younger frame. An event whose frame N + 1 has not started waits for it, unless frame N is
+damaged.
 
 An event that ends early returns a prefix of its hits in ring order:
 

@@ -79,16 +79,18 @@ frame's first word can be written. In the second it becomes valid with the frame
 which the tables take from the entry written in the cycle after the open (group 191 of the previous
 frame), or else from the last entry written. The open itself carries no address.
 
-In the first cycle of the open, every other table whose frame is not one or two behind the new
-frame is cleared: its tag register becomes not valid, with cleared damaged and truncated bits.
-Without resynchronizations the other two tables hold at most the two frames before the new one.
-After a resynchronization a table can be left further behind, and its tag can come round again.
-For example, when frame F is damaged and the links recover k1 frames later, and that frame is
-damaged too and the links recover k2 frames later, with k1 + k2 = 16 the new frame takes F's tag
-while F's table is still valid. The gather treats a cleared table as reopened. Note that the
-writer's frame changes two cycles before the tag registers do, so in those two cycles the gather
-can still find a table that the open clears. An event that takes it ends with the overwritten
-flag when the clear arrives, before it has read a word.
+In the first cycle of the open, every other table whose frame is not one or two frames before
+the new one is cleared: its tag register becomes not valid, with cleared damaged and truncated
+bits. The tables compare the new tag with the tag of the last open. A step of one or two frames
+keeps the tables whose tags lie one or two below the new tag. A longer step is a resumption that
+skipped frames, and it clears every other table, because the tags can no longer tell a table one
+frame back from one 17 frames back (a resumption onto the damaged frame's own tag steps 16
+frames with equal tags). Every valid table thus holds one of the last three frames, and no two
+valid tables have the same tag. The gather treats a cleared table as reopened. Note that the
+writer's frame changes two cycles before the tag registers do, and the gather's frame ages one
+cycle before them, so in the first cycle of the new frame an event can still start on a table
+that the open clears. Such an event ends with the overwritten flag when the clear arrives,
+before it has read a word.
 
 An entry (one per group, 0 to 191) is written in the cycle after the group's last word is written:
 
@@ -201,11 +203,15 @@ Gather
 ------
 
 Triggers wait in a queue of three entries, one for each rectangle set, and are served in order.
-For the trigger at the head the gather:
+Each entry holds the trigger's frame age, W - N + 1 in frames, where W is the frame being written.
+It is set as the trigger enters the queue, from the tags modulo 16, and is out of range when the
+writer has not synchronized or the value is over 3. Every frame start adds its step, the tag
+difference to the last frame (16 for equal tags), and a sum over 3 is out of range. Ages 0 to 3
+are the writer from one frame before N to two frames after it. For the trigger at the head the
+gather:
 
-1. checks the range: T at most 191, the writer synchronized, and N - W in -2 to +1 (modulo 16),
-   where W is the frame being written. Otherwise the event is a header and a trailer with the
-   out-of-range flag.
+1. checks the range: T at most 191 and the age in range. Otherwise the event is a header and a
+   trailer with the out-of-range flag.
 2. waits until frame N + 1 has started (its table is open) or is known missed (a damaged frame N
    ends the event at once, without this wait).
 3. finds N and N + 1 among the three tag registers. A missing N gives out of range, a damaged N
@@ -217,7 +223,9 @@ For the trigger at the head the gather:
 The read bound is the row pointer's end address, compared with the gather's next address in the
 same cycle, and that compare gates the next-address register. A word whose low half is closed and
 whose high half is not is read for its low half, and read again for the high half. Until E is
-known, the bound applies only while the row pointer is before (N + 1, T - 1) or at it.
+known, the bound applies only while the row pointer is before (N + 1, T - 1) or at it. For
+T = 0 the first word is issued in the cycle in which E arrives from the tag register, and E bounds
+it in place of the row pointer, which may already stand in frame N + 1.
 
 Look-ahead. In W1 the writer tells which banks it takes in the next cycle (at most two,
 consecutive). The gather keeps its next three readable words and issues the oldest whose bank is
@@ -236,12 +244,16 @@ A table read still in flight when an event ends returns in the next cycle and is
 next event starts only after the tail cycle, so a return can never reach it.
 
 Missed and damaged frames. The event waits while the writer is on frame N - 1 or an undamaged
-frame N. It goes on when frame N + 1's table is open, or when the writer is on any other frame,
-in which case N + 1 was missed. A damaged frame N ends the event at once with the link-error flag
-and no hits. When N + 1 is damaged or missed before group T - 1 closed, E is the end of the last
-group of N + 1 that closed (or of N, if none did). The gather keeps a copy of the row pointer as it
-last stood in each frame for this, which relies on the writer raising a table's damaged bit no
-earlier than the row pointer update of the last group closed before the damage.
+frame N (age 0 or 1). It goes on when frame N + 1's table is open with the writer on it (age 2),
+or when the writer is two frames past N (age 3), in which case N + 1 was missed. An age that
+passes 3 while the event waits gives out of range. A damaged frame N ends the event at once with
+the link-error flag and no hits. When N + 1 is damaged or missed before group T - 1 closed, E is
+the end of the last group of N + 1 that closed (or of N, if none did). The gather keeps a copy of
+the row pointer as it last stood in each frame for this, which relies on the writer raising a
+table's damaged bit no earlier than the row pointer update of the last group closed before the
+damage. The row pointer carries its frame's table, and a copy counts only while that table keeps
+its frame. Once the table is cleared or reopened the copy no longer matches a tag, and it counts
+again when the row pointer moves to a valid table.
 
 Output credits. The output buffer holds 16 beats. The gather keeps a credit count that starts at
 16. It takes one credit for each word read, and three when it starts an event (header, trailer,

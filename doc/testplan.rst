@@ -408,7 +408,9 @@ Release 1.2's mutant run on the gated RTL caught 29 of 30 and 18 of 20 mutants, 
 99.8% of lines and 99.6% of branches. Its survivors were mutant 26 (a bit of the entry count,
 mutant 20 above), mutant 96 (the set register's load, mutant 95 above), and mutant 90, the
 gather's ``first_known`` without its reset, which sign-off's prover did not settle in its time
-limit. The run after the gather's trailer select change (commit c2fd776) left 26 and 96.
+limit. The run after the gather's trailer select change (commit c2fd776) left 26 and 96. The run
+on the mended gather (the event data cases below) left 26, 90 and 97, where 97 is the set
+register's load of mutant 95 above in that draw.
 
 Register block test
 -------------------
@@ -431,6 +433,50 @@ run makes 2,419 accesses in about 5 s.
 on it with the mismatch of its own register and no other. Fourteen further variants tried while
 the test was written were caught, except a ``length_valid`` without its reset, which changes
 nothing because ``length`` is reset. CI runs both targets.
+
+Event data cases
+----------------
+
+The top-level bench's streams never met four situations in which an event returned another
+frame's hits or stopped early with no flag, each legal input at the ports. ``tests/event_cases_tb.sv``
+drives the block at its pins in Icarus, one case a run (``+case``), with every rectangle covering
+the sensor, records each hit that it sends with its frame, group and ring address, and checks the
+event's header, the exact hits in ring order and the trailer flags against the interface note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected event
+   * - 1, 1b
+     - frame N holds one hit at an even ring address (1b: no hit), frame N + 1 starts in the same
+       word and closes some groups, trigger (N, 0)
+     - exactly frame N's hits (1b: none), no flag
+   * - 2, 2b
+     - frame 7 damaged in group 150 (2b: frame 2 damaged in group 0), resumption onto tag 6 (2b:
+       tag 0), trigger (6, 20) (2b: (0, 20)) while the new frame is written
+     - waits for the new frame N + 1's group 19 and returns the whole range, no flag
+   * - 3
+     - frame 9 damaged in group 40, resumption onto tag 9 (15 frames skipped), trigger (8, 100)
+     - out of range, no hits
+   * - 4
+     - ``evt_ready`` low while 16 frames open, trigger B (6, 50) waiting behind trigger A (6, 0)
+     - B out of range or overwritten, no hits, and A complete
+
+Each run first sends one trigger with 18 rectangles before the block has synchronized, which
+gets an out-of-range event. Without it the filter's own assertion on the sorted rectangle order
+fires in Icarus on entries of a set that were never loaded since reset (X in a four-state
+simulator), on a correct design too. A case takes 1 to 5 s, and ``make event-cases`` about 11 s
+with the build.
+
+``make event-cases-bad`` takes each mend out of a copy of the RTL again
+(``tests/cases/event_case_t0_bound.patch``, ``event_case_stale_copy.patch``,
+``event_case_tag_keep.patch``, ``event_case_age_fixed.patch``) and passes only if every case of
+that mend fails on its own check of the event and on no assertion of the RTL. On the RTL before
+the mends the cases gave 2 hits (1 and 1b), 4 hits (2 and 2b), 1,400 hits across the damaged
+frame (3), and B's 390 hits of the tag-6 frame 15 frames after B was accepted (4), the same
+outcomes as the weak variants. CI runs both targets.
 
 Two tables with one tag
 -----------------------

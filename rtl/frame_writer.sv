@@ -21,6 +21,7 @@ module frame_writer
   output hit_address_t           write_address,
   output logic                   writer_synced,
   output logic [3:0]             writer_frame,
+  output logic                   writer_open,
 
   // POINTER TABLE UPDATES
   output logic                   table_write_valid,
@@ -611,6 +612,7 @@ module frame_writer
   assign write_address = address;
   assign writer_synced = synced;
   assign writer_frame = frame;
+  assign writer_open = flags_w1.open;     // first cycle of writer_frame's new value
 
   // W2 REGISTERS
   // The lanes are plain copies, so nothing but the slice compare lies on their long wires.
@@ -726,6 +728,7 @@ module frame_writer
     end else begin
       row_pointer.valid <= 1'b1;
       row_pointer.frame <= data_w2.frame;
+      row_pointer.table_index <= data_w2.table_index;
       row_pointer.group <= data_w2.group;
       row_pointer.end_address <= data_w2.entry.end_address;
     end

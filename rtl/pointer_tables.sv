@@ -95,11 +95,30 @@ module pointer_tables
 
   assign frame_start = table_write_valid ? table_write_entry.end_address : last_end;
 
+  // FRAME STEP
+  // The frames from the last open to this one. A resumption can step up to 16 frames, and a
+  // step of 16 gives the same tag, so the tags alone cannot tell how far back a table lies. A
+  // step of one or two is exact in tags, and after a longer one no other table is kept.
+  logic [3:0] last_open_frame;
+  logic [3:0] open_step;
+  logic       step_short;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_open_frame <= '0;
+    end else if (table_open_valid) begin
+      last_open_frame <= table_open_frame;
+    end
+  end
+
+  assign open_step = table_open_frame - last_open_frame;
+  assign step_short = (open_step == 4'd1) | (open_step == 4'd2);
+
   // TAG REGISTERS
   // An open invalidates the table at once and validates it in the next cycle with its start.
-  // In the same cycle it clears every other table whose frame is not one or two behind the new
-  // one. Such a table is left from before a resynchronization, and its tag could come round to
-  // a later frame's. A tag is clocked only in the cycles that can change it.
+  // In the same cycle it clears every other table whose frame is not one or two frames before
+  // the new one. Such a table is left from before a resumption. A tag is clocked only in the
+  // cycles that can change it.
   for (genvar index = 0; index < TABLES; index++) begin : g_tag
     logic         opening;
     logic [3:0]   behind;               // frames from this table's to the one opened
@@ -109,7 +128,7 @@ module pointer_tables
     table_state_t tag;
 
     assign behind = table_open_frame - tag.frame;
-    assign kept = (behind == 4'd1) | (behind == 4'd2);
+    assign kept = step_short & ((behind == 4'd1) | (behind == 4'd2));
     assign tag_load = table_open_valid
                     | opening
                     | (table_damage_valid & (table_damage_index == 2'(index)))

@@ -90,6 +90,7 @@ module samoa_roi
   hit_address_t   write_address;
   logic           writer_synced;
   logic [3:0]     writer_frame;
+  logic           writer_open;
   logic           table_write_valid;
   logic [1:0]     table_write_index;
   logic [7:0]     table_write_group;
@@ -120,6 +121,7 @@ module samoa_roi
     .write_address        (write_address),
     .writer_synced        (writer_synced),
     .writer_frame         (writer_frame),
+    .writer_open          (writer_open),
     .table_write_valid    (table_write_valid),
     .table_write_index    (table_write_index),
     .table_write_group    (table_write_group),
@@ -266,6 +268,8 @@ module samoa_roi
     .write_address      (write_address),
     .writer_synced      (writer_synced),
     .writer_frame       (writer_frame),
+    .writer_open        (writer_open),
+    .pointer_update     (table_write_valid),
     .table_state        (table_state),
     .table_read_valid   (table_read_valid),
     .table_read_index   (table_read_index),

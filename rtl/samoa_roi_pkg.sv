@@ -87,6 +87,7 @@ package samoa_roi_pkg;
   typedef struct packed {
     logic         valid;
     logic [3:0]   frame;
+    logic [1:0]   table_index;     // table of that frame
     logic [7:0]   group;
     hit_address_t end_address;
   } row_pointer_t;

@@ -15,6 +15,8 @@ module stitch_gather
   input  hit_address_t              write_address,
   input  logic                      writer_synced,
   input  logic [3:0]                writer_frame,
+  input  logic                      writer_open,
+  input  logic                      pointer_update,
 
   // POINTER TABLES
   input  table_state_t [TABLES-1:0] table_state,
@@ -138,6 +140,43 @@ module stitch_gather
     end
   end
 
+  // FRAME AGE
+  // A trigger's frame is fixed when it enters the queue. Its age is the writer's frame less N
+  // plus one, in frames, and every frame that the writer starts while the trigger waits adds
+  // its step, so a tag that comes round again never names a younger frame. Ages 0 to 3 are
+  // the writer from one frame before N to two frames after it, and age 4 is out of range.
+  logic [3:0] frame_last;
+  logic [3:0] frame_step;
+  logic [3:0] incoming_distance;
+  logic [2:0] incoming_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_last <= '0;
+    end else begin
+      frame_last <= writer_frame;
+    end
+  end
+
+  assign frame_step = writer_frame - frame_last;
+  assign incoming_distance = writer_frame - trigger.frame + 4'd1;
+  assign incoming_age = (writer_synced && incoming_distance <= 4'd3) ? incoming_distance[2:0] : 3'd4;
+
+  // A resumption onto the same tag steps 16 frames.
+  function automatic logic [2:0] age_step(logic [2:0] age);
+    logic [3:0] sum;
+    sum = {1'b0, age} + frame_step;
+    if (!writer_open) begin
+      return age;
+    end else if (frame_step == 4'd0 || frame_step >= 4'd4 || sum >= 4'd4) begin
+      return 3'd4;
+    end else begin
+      return sum[2:0];
+    end
+  endfunction
+
+  logic [ROI_SETS-1:0][2:0] queue_age;
+
   // Each entry is clocked only when it takes a trigger or the queue moves.
   logic [ROI_SETS-1:0] entry_clock;
 
@@ -167,6 +206,25 @@ module stitch_gather
     end
 
     assign queue[entry] = held;
+
+    // The age moves with its entry and is clocked every cycle.
+    logic [2:0] age_source;
+
+    if (entry < ROI_SETS - 1) begin : g_age_move
+      assign age_source = move ? queue_age[entry+1] : queue_age[entry];
+    end else begin : g_age_last
+      assign age_source = queue_age[entry];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_age[entry] <= 3'd4;
+      end else if (push) begin
+        queue_age[entry] <= incoming_age;
+      end else begin
+        queue_age[entry] <= age_step(age_source);
+      end
+    end
   end
 
   // HEAD TRIGGER
@@ -175,27 +233,25 @@ module stitch_gather
   // with the head entry, under its clock gate.
   queued_trigger_t head_source;
   logic [3:0]      frame_next;         // N + 1
-  logic [3:0]      frame_before;       // N - 1
   logic [7:0]      group_before;       // T - 1
   logic            group_zero;
   logic            group_valid;
-  logic [3:0]      frame_distance;
+  logic [2:0]      head_age;
+  logic            in_window;
   logic            in_range;
 
   assign head_source = (trigger.valid && push_here[0]) ? incoming : queue[1];
 
   always_ff @(posedge entry_clock[0]) begin
     frame_next <= head_source.frame + 4'd1;
-    frame_before <= head_source.frame - 4'd1;
     group_before <= head_source.group - 8'd1;
     group_zero <= head_source.group == 8'd0;
     group_valid <= head_source.group <= 8'(LAST_GROUP);
   end
 
-  assign frame_distance = head.frame - writer_frame;
-  assign in_range = writer_synced
-                  & group_valid
-                  & ((frame_distance >= 4'd14) | (frame_distance <= 4'd1));
+  assign head_age = queue_age[0];
+  assign in_window = ~head_age[2];
+  assign in_range = group_valid & in_window;
 
   // FRAME LOOKUP BY TAG
   logic [TABLES-1:0] frame_match;
@@ -208,7 +264,7 @@ module stitch_gather
   logic [1:0]        next_index;
   logic              frame_damaged;
   logic              frame_truncated;
-  logic              writer_past;
+  logic              next_started;
   logic              lookup_ready;
 
   always_comb begin
@@ -220,33 +276,47 @@ module stitch_gather
     end
   end
 
-  assign frame_found = |frame_match;
+  assign frame_found = in_window & (|frame_match);
   assign next_found = |next_match;
   assign frame_index = frame_match[0] ? 2'd0 : (frame_match[1] ? 2'd1 : 2'd2);
   assign next_index = next_match[0] ? 2'd0 : (next_match[1] ? 2'd1 : 2'd2);
   assign frame_damaged = |(frame_match & damaged_bits);
   assign frame_truncated = |(frame_match & truncated_bits);
 
-  // Frame N + 1 has started once the writer has left N, or it was missed when the writer
-  // opened some other frame instead.
-  assign writer_past = (writer_frame != head.frame) & (writer_frame != frame_before);
-  assign lookup_ready = writer_past & (next_found | (writer_frame != frame_next));
+  // Frame N + 1 has started once its table is open with the writer on it, or it was missed
+  // when the writer is two frames past N.
+  assign next_started = (head_age == 3'd2) & next_found;
+  assign lookup_ready = next_started | (head_age == 3'd3);
 
   // ROW POINTER HISTORY
   // The last row pointer of the frame before the current one, so that the end of a damaged or
   // missed frame N + 1 is still known after the writer has closed a group of a later frame.
+  // A copy is live while the frame that it was taken in still holds its table. Once that table
+  // is cleared or reopened, the tag can name another frame, so the copy no longer matches. An
+  // open or a clear leaves the table not valid for at least a cycle, and the live bit stays
+  // low until the row pointer moves to a table that is valid.
   row_pointer_t pointer_copy;
   row_pointer_t pointer_previous;
+  logic         copy_live;
+  logic         previous_live;
   logic         previous_load;
   logic         previous_clock;
 
-  assign previous_load = pointer_copy.valid & (row_pointer.frame != pointer_copy.frame);
+  assign previous_load = pointer_copy.valid & (row_pointer.table_index != pointer_copy.table_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_copy <= '0;
+      copy_live <= 1'b0;
+      previous_live <= 1'b0;
     end else begin
       pointer_copy <= row_pointer;
+      copy_live <= row_pointer.valid & table_state[row_pointer.table_index].valid & (pointer_update | copy_live);
+      if (previous_load) begin
+        previous_live <= copy_live & table_state[pointer_copy.table_index].valid;
+      end else begin
+        previous_live <= previous_live & table_state[pointer_previous.table_index].valid;
+      end
     end
   end
 
@@ -272,11 +342,11 @@ module stitch_gather
   logic         end_closed;
   hit_address_t closed_end;
 
-  assign copy_in_frame = pointer_copy.valid & (pointer_copy.frame == head.frame);
-  assign copy_in_next = pointer_copy.valid & (pointer_copy.frame == frame_next);
-  assign previous_in_next = pointer_previous.valid & (pointer_previous.frame == frame_next);
+  assign copy_in_frame = copy_live & (pointer_copy.frame == head.frame);
+  assign copy_in_next = copy_live & (pointer_copy.frame == frame_next);
+  assign previous_in_next = previous_live & (pointer_previous.frame == frame_next);
 
-  assign first_closed = group_zero | (pointer_copy.valid & (~copy_in_frame | (pointer_copy.group >= group_before)));
+  assign first_closed = group_zero | (copy_live & (~copy_in_frame | (pointer_copy.group >= group_before)));
   assign end_closed = group_zero
                     | (copy_in_next & (pointer_copy.group >= group_before))
                     | (previous_in_next & (pointer_previous.group >= group_before));
@@ -310,7 +380,7 @@ module stitch_gather
   assign start = (state == IDLE) & head_valid & credit_three;
   assign evaluate = (start & in_range) | (state == LOOKUP);
   assign finish_damaged = evaluate & frame_found & frame_damaged;
-  assign finish_missing = evaluate & lookup_ready & ~frame_found;
+  assign finish_missing = evaluate & ~frame_found & (lookup_ready | ~in_window);
   assign begin_walk = evaluate & lookup_ready & frame_found & ~frame_damaged;
   assign walking = state == WALK;
   assign draining = state == DRAIN;
@@ -650,6 +720,7 @@ module stitch_gather
   // Slot 0 is compared with E and with the live row pointer in the same cycle. Slots 1 and 2
   // follow slot 0 in ring order, so they need only the equality tests on top of it.
   word_address_t end_word;
+  hit_address_t  bound_address;
   word_address_t pointer_word;
   logic [2:0]    below_end;
   logic [2:0]    at_end;
@@ -661,7 +732,11 @@ module stitch_gather
   logic          first_in_event;
 
   assign end_word = word_of(end_address);
-  assign pointer_word = word_of(row_pointer.end_address);
+  // For T = 0, group_before wraps to 255, so the row pointer in frame N + 1 would pass E. There
+  // the first word is issued in the cycle in which E arrives from the tag register, and E
+  // bounds it in place of the row pointer.
+  assign bound_address = (group_zero & end_return) ? entry_address : row_pointer.end_address;
+  assign pointer_word = word_of(bound_address);
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
@@ -684,7 +759,7 @@ module stitch_gather
         low_in[index] = below_end[index] | (at_end[index] & end_address.half);
       end else begin
         high_in[index] = below_pointer[index];
-        low_in[index] = below_pointer[index] | (at_pointer[index] & row_pointer.end_address.half);
+        low_in[index] = below_pointer[index] | (at_pointer[index] & bound_address.half);
       end
     end
   end

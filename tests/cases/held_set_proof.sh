@@ -52,7 +52,7 @@ order: prep -top held_set_order
 filter: prep -top held_set_filter
 # The gather's own check that no trigger arrives while three are queued is taken as given, since
 # the roi store holds three sets. Its other checks, and the filter's, are left out.
-order: chformal -assert -assert2assume a:src=*stitch_gather.sv:136.*
+order: chformal -assert -assert2assume a:src=*stitch_gather.sv:138.*
 order: chformal -assert -remove a:src=*stitch_gather.sv*
 filter: chformal -assert -remove a:src=*roi_filter*.sv*
 # Both filters start from the same state, zeros in the registers without a reset.

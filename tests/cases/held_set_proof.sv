@@ -10,6 +10,8 @@ module held_set_order
   input  hit_address_t              write_address,
   input  logic                      writer_synced,
   input  logic [3:0]                writer_frame,
+  input  logic                      writer_open,
+  input  logic                      pointer_update,
   input  table_state_t [TABLES-1:0] table_state,
   input  logic                      table_read_grant,
   input  logic                      table_return_valid,

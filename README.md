@@ -136,6 +136,10 @@ The test command is `.ci/run`, which runs:
   knows the core cycle in which each access lands, and its two weak variants (a GATHER_CONFLICTS
   write that drops its own cycle's conflict, a timer that takes lengths two cycles after the
   trailer), each of which must fail for its own reason
+- `make event-cases`, `make event-cases-bad`: the directed event data cases at the pins (a T = 0
+  event whose range ends inside one word, resumptions onto recent tags and onto the damaged
+  frame's own tag, a trigger that waits while its tag comes round), and the four weak variants
+  that take each mend out again, each of which must fail its own cases
 - `make proofs`: the output-cone check and the SBY proof of the gather's word order behind the
   surviving mutants that the pins cannot show, each with its bad case (doc/testplan.rst,
   Surviving mutants)
