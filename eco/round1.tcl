@@ -1,14 +1,13 @@
-# ROUND 1: THE OUTPUT PACKER'S SELECT FANOUT
-# The 113 MHz database of make signoff (run signoff-3) starts at -0.319 ns and -6.2 ns of TNS at
-# 8.5106 ns, on 43 endpoints, every one u_output_packer.queue[0] or queue[1]. Each path leaves a
-# slot register (second_slot or read_slot), whose select fans out to the compaction muxes of a
-# whole queue row through chains of sg13g2_buf_1 that the placement repair built for the fanout
-# limit of 8 (fanout3135, fanout586 and their neighbours). A buf_1 on 150 to 210 fF takes 0.9 to
-# 1.1 ns. Sizing those buffers up is enough: a buf_2 halves that delay, the cells keep their
-# places and pins, and no net is routed again but the resized cells' own. Buffering is left out,
-# since the resizer cannot rebuffer a net with extracted parasitics (RSZ-0075). The round leaves
-# the table reads, which meet the period by 0.2 ns or more because the SRAM taps are clocked
-# 1 ns early, and any hold endpoint that the sizing moves is repaired with a delay cell.
+# ROUND 1: REPAIR AT THE ECO PERIOD
+# Release 1.2's trial layout of the gated RTL (r12b) met 8.5106 ns before any round, at +0.084 ns
+# of setup and +0.042 ns of hold at the fast corner on its own extraction, so the round repairs
+# only what the shorter period leaves on the extracted wires of the 113 MHz database: slew and
+# capacitance, setup by sizing, and hold with delay cells. Setup repair only sizes, because the
+# resizer cannot rebuffer a net with extracted parasitics (RSZ-0075), and with buffer removal
+# and cloning left on it stopped on the global routes of a routed database (RSZ-0074). Buffers
+# are held to 1% of the instances in each repair, so that the resized cells and the hold buffers
+# stay inside the 4% of instances that the ECO may touch. A round that gains nothing is not
+# taken, and the revision is then the 113 MHz database itself.
 
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
@@ -26,11 +25,6 @@ set nets_before [net_record]
 global_route -start_incremental
 
 # ELECTRICAL AND TIMING REPAIR
-# Against the extracted wires of the 113 MHz database. Setup repair only sizes. It cannot
-# rebuffer a net with extracted parasitics (RSZ-0075), and with buffer removal and cloning
-# left on it stopped on the global routes of a routed database (RSZ-0074). Buffers are held
-# to 1% of the instances in each repair, so that the resized cells and the hold buffers stay
-# inside the 4% of instances that the ECO may touch.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1

@@ -173,7 +173,7 @@ SIGNOFF_FLAGS ?=
 # views still run beside them.
 SIGNOFF_LANE_113 := flock build/.signoff_lane_113
 SIGNOFF_LANE_117 := flock build/.signoff_lane_117
-.PHONY: signoff-base signoff-revision signoff-release
+.PHONY: signoff-base signoff-revision signoff-release signoff-release-base signoff-release-revision
 
 signoff:
 	rm -rf $(BLOCK_BUILD) $(ECO_BUILD)
@@ -198,9 +198,13 @@ signoff-revision:
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	exit $$status
 
+# The two release runs take one lane each and run side by side.
 signoff-release:
-	status=0; \
-	$(SIGNOFF_LANE_113) signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) --release --out build/signoff/$(BLOCK)_release || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-release-base signoff-release-revision
+
+signoff-release-base:
+	$(SIGNOFF_LANE_113) signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) --release --out build/signoff/$(BLOCK)_release
+
+signoff-release-revision:
 	$(SIGNOFF_LANE_117) signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_CORES) --release -D block_build=$(BLOCK_BUILD) \
-	  -D eco_start=$(ECO_START) -D eco_build=$(ECO_BUILD) --out build/signoff/$(BLOCK)_eco_release || status=1; \
-	exit $$status
+	  -D eco_start=$(ECO_START) -D eco_build=$(ECO_BUILD) --out build/signoff/$(BLOCK)_eco_release
