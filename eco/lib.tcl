@@ -130,6 +130,74 @@ proc net_record {} {
   return $nets
 }
 
+# SIZING ON THE FAILING PATHS
+# In each pass, every path under the margin has the cell of its longest stage sized one step up,
+# where a larger cell of its kind exists. Flip-flops, clock gates and macros keep their size, and
+# a cell is sized once in a pass. No buffer is added, because the resizer cannot rebuffer a net
+# with extracted parasitics (RSZ-0075).
+proc larger_master {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+    return ""
+  }
+  foreach candidate {2 4 8 16} {
+    set name $family$candidate
+    if {$candidate > $size && [[ord::get_db] findMaster $name] ne "NULL" && $name ni $::env(DONT_USE_CELLS)} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc longest_stage {path skip} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_delay 0.0
+  set last 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && [$pin instance] ne "NULL"} {
+      set name [get_full_name [$pin instance]]
+      set inst [$block findInst $name]
+      set delay [expr {$arrival - $last}]
+      if {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE" && ![dict exists $skip $name]} {
+        set master [[$inst getMaster] getName]
+        if {![string match *dff* $master] && ![string match *slgcp* $master] \
+            && [larger_master $master] ne "" && $delay > $best_delay} {
+          set best $name
+          set best_delay $delay
+        }
+      }
+    }
+    set last $arrival
+  }
+  return [list $best $best_delay]
+}
+
+proc size_up_paths {margin passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set sized {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max $margin -sort_by_slack] {
+      lassign [longest_stage $path $sized] name delay
+      if {$name eq ""} {
+        continue
+      }
+      set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+      set larger [larger_master $master]
+      puts [format "size: pass %d, %s %s to %s, stage %.3f ns on a path of %.3f ns" \
+        $pass $name $master $larger $delay [get_property $path slack]]
+      replace_cell [get_cells $name] $larger
+      dict set sized $name $larger
+    }
+    puts [format "size: pass %d sized %d cells, worst setup slack %.3f ns" \
+      $pass [dict size $sized] [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    if {[dict size $sized] == 0} {
+      break
+    }
+  }
+}
+
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their master and place are locked while the detailed placer runs, so that
 # only new and resized cells move. Only new cells join a bank fence. A cell of the start that
@@ -272,9 +340,12 @@ proc take_round {name start start_files} {
   set handle [open $::env(BLOCK_BUILD)/${name}_changes.rpt a]
   puts $handle "round_taken $taken"
   close $handle
+  # The copies take the present time, since file copy keeps the start's older one and make
+  # would then run the round again.
   if {!$taken} {
     dict for {suffix file} $start_files {
       file copy -force $file $::env(BLOCK_BUILD)/$name$suffix
+      file mtime $::env(BLOCK_BUILD)/$name$suffix [clock seconds]
     }
     file copy -force $::env(BLOCK_BUILD)/${start}_corners.rpt $::env(BLOCK_BUILD)/${name}_corners.rpt
   }

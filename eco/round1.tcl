@@ -1,13 +1,15 @@
-# ROUND 1: REPAIR AT THE ECO PERIOD
-# Release 1.2's trial layout of the gated RTL (r12b) met 8.5106 ns before any round, at +0.084 ns
-# of setup and +0.042 ns of hold at the fast corner on its own extraction, so the round repairs
-# only what the shorter period leaves on the extracted wires of the 113 MHz database: slew and
-# capacitance, setup by sizing, and hold with delay cells. Setup repair only sizes, because the
-# resizer cannot rebuffer a net with extracted parasitics (RSZ-0075), and with buffer removal
-# and cloning left on it stopped on the global routes of a routed database (RSZ-0074). Buffers
-# are held to 1% of the instances in each repair, so that the resized cells and the hold buffers
-# stay inside the 4% of instances that the ECO may touch. A round that gains nothing is not
-# taken, and the revision is then the 113 MHz database itself.
+# ROUND 1: THE GATHER'S FIRST TABLE REQUEST
+# The 113 MHz database of release 1.2 (run r12d) reads -0.228 ns and -1.2 ns of TNS at 8.5106 ns
+# on its own extraction, on seven endpoints, table_read_group[0] to [6]. Each path leaves the
+# head trigger's frame tag (u_stitch_gather.g_entry[0].held[18]), whose compare with the three
+# table tags decides the walk's first table request, and runs through sg13g2_buf_1 cells that
+# placement repair built for the fanout limit of 8. The first of them (fanout1466) takes 1.06 ns
+# on 0.18 pF. The next paths, at +0.076 ns, run from the writer's open group to its address
+# register. Sizing the cell of the longest stage of every path under 0.1 ns, one step up in
+# each pass, clears both groups, and the cells keep their places and pins. A first round that
+# let repair_design add six buffers for its slew and fanout margins ended at -1.035 ns after
+# routing and was not taken, so no buffer is added here. Hold is repaired with delay cells,
+# held to 1% of the instances.
 
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
@@ -24,9 +26,10 @@ set cells_before [cell_record]
 set nets_before [net_record]
 global_route -start_incremental
 
-# ELECTRICAL AND TIMING REPAIR
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
+# SETUP BY SIZING
+size_up_paths 0.1 6
+
+# HOLD
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
 
 place_changed $cells_before
