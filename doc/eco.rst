@@ -387,13 +387,76 @@ repeat exactly.
 Release 1.2
 -----------
 
-Release 1.2 is a new base layer (power note), so its 117.5 MHz revision needs a round of its own,
-written from the paths of release 1.2's routed 113 MHz database under the same rules: function,
-RTL, macros, pins and grid frozen, clock buffers resized at most, at most 4% of instances
-touched. ``eco/round1.tcl`` is still release 1.0's round until then. Every OpenROAD step of the
-flow and of the rounds runs at the same thread count (``NUM_CORES``, 8), since release 1.1's
-timing rounds gave a different detailed route when built again. ``make eco-repeat`` builds the
-rounds a second time in a folder of their own and compares the last round's DEF.
+Release 1.2 is a new base layer (power note), so its 117.5 MHz revision has a round of its own,
+``eco/round1.tcl``, under the same rules: function, RTL, macros, pins and grid frozen, clock
+buffers resized at most, at most 4% of instances touched. Release 1.0's round stays in the tree
+as ``eco/release10/round1.tcl``, outside the build, and runs as ``eco/round1.tcl`` at commit
+6d19f2e. Every OpenROAD step of the flow and of the round runs at 8 threads (``NUM_CORES``),
+since release 1.1's timing rounds gave a different detailed route when built again.
+
+The 113 MHz database of run r12d (``make signoff`` of commit 8c8a8ed in a clean clone) reads
+-0.228 ns and -1.2 ns of TNS at 8.5106 ns on its own extraction, on seven endpoints,
+``table_read_group[0]`` to ``[6]``. Each path leaves the head trigger's frame tag
+(``u_stitch_gather.g_entry[0].held[18]``), whose compare with the three table tags decides the
+walk's first table request, and runs through ``sg13g2_buf_1`` fanout cells. The first of them
+takes 1.06 ns on 0.18 pF. The next paths, at +0.076 ns, run from the writer's open group to its
+address register.
+
+The round of 8c8a8ed was a plain repair at the ECO period. Its ``repair_design`` added six
+buffers for its slew and fanout margins, the sizing moved two cells, and after routing the round
+read -1.035 ns, so it was not taken. The round now sizes, in passes, the cell of the longest
+stage of every path under 0.1 ns one step up (``size_up_paths`` in ``eco/lib.tcl``), adds no
+buffer, and repairs hold with delay cells held to 1% of the instances. On r12d's database it
+sized nine cells in one pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Sizing
+     - Stage before (ns)
+   * - ``fanout1466``
+     - ``buf_1`` to ``buf_2``
+     - 1.061
+   * - ``fanout60``
+     - ``buf_1`` to ``buf_2``
+     - 0.648
+   * - ``_33646_``
+     - ``inv_1`` to ``inv_2``
+     - 0.532
+   * - ``_46094_``
+     - ``a21oi_1`` to ``a21oi_2``
+     - 0.461
+   * - ``fanout51``, ``fanout50``, ``fanout49``
+     - ``buf_1`` to ``buf_2``
+     - 0.455, 0.352, 0.287
+   * - ``_37660_``, ``fanout4981`` (writer address)
+     - ``nor3_1`` to ``nor3_2``, ``buf_1`` to ``buf_2``
+     - 0.572, 0.455
+
+On the round's own extraction, against its start at 8.5106 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Start
+     - Round 1
+   * - Setup, slow corner
+     - -0.228 ns (TNS -1.2)
+     - +0.225 ns (TNS 0)
+   * - Hold, slow and fast corner
+     - +0.058 ns, +0.036 ns
+     - +0.058 ns, +0.036 ns
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 9, 4 (13 of 49,676, 0.03%)
+
+No hold repair was needed. The round ran twice on the same database at 8 threads and gave the
+same DEF and netlist, and ``make eco-repeat`` makes that comparison. Sign-off of the revision
+(run r12d, runs/release12-r12d.rst) passed with setup +0.225 ns, hold +0.036 ns at the fast
+corner, 39.298 mW on the workload and 13 of 49,661 instances touched (0.026%), and so did its
+``--release`` run.
 
 Earlier open items
 ------------------

@@ -431,6 +431,8 @@ touch them.
 RTL freeze
 ----------
 
-The RTL is frozen from commit b723405, which added the table clearing of M1 and the table read
-assertion of M2 (design review). A later change under ``rtl/`` needs a reason from a report, a
-review or a failing test, and is recorded in runs/ with the run that called for it.
+The RTL was first frozen from commit b723405, which added the table clearing of M1 and the table
+read assertion of M2 (design review). Release 1.2's base layer is frozen from commit 64d1652,
+the event data mends, whose layout is run r12d. A later change under ``rtl/`` needs a reason
+from a report, a review or a failing test, and is recorded in runs/ with the run that called for
+it.

@@ -440,6 +440,42 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 48,883
      - 923,965
      - release12-power
+   * - r12d
+     - release 1.2 with the event data mends (commit 64d1652)
+     - ``make signoff`` in a clean clone of 8c8a8ed; SIGNOFF PASS and ``--release`` PASS at
+       113 MHz, 38.605 mW; at 8.5106 ns -0.228 ns (TNS -1.2)
+     - +0.111
+     - 0.0
+     - +0.036
+     - 0
+     - 0
+     - 49,661
+     - 934,871
+     - release12-r12d
+   * - r12d-eco-a
+     - the same
+     - ECO round of 8c8a8ed at 8.5106 ns (repair_design, sizing, hold): -1.035 ns after routing,
+       not taken
+     - -1.035
+     - -2.9
+     -
+     -
+     -
+     -
+     -
+     - release12-r12d
+   * - r12d-eco
+     - the same
+     - ECO round of 9046a47 at 8.5106 ns (sizing on the paths under 0.1 ns): 117.5 MHz revision,
+       SIGNOFF PASS, 39.298 mW
+     - +0.225
+     - 0.0
+     - +0.036
+     - 0
+     - 0
+     - 49,661
+     - 934,897
+     - release12-r12d
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record

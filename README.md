@@ -10,70 +10,63 @@ registers (GATHER_CONFLICTS, EVENT_CYCLES_MAX) on a register port. It is a flat 
 SG13G2, built for 113 MHz, and its 117.5 MHz revision is made by timing ECO rounds on the routed
 113 MHz database.
 
-![Routed layout, 4.96 mm by 1.06 mm](runs/release12-r12b.png)
+![Routed layout, 4.96 mm by 1.06 mm](runs/release12-r12d.png)
 
-The picture is the GDS of release 1.2's trial layout r12b (runs/release12-power.rst): twelve ring
-banks in two rows, the three pointer tables in one row across the channel, split by the center
-gap, at release 1.0's outline.
+The picture is the GDS of release 1.2's 113 MHz layout (run r12d, runs/release12-r12d.rst):
+twelve ring banks in two rows, the three pointer tables in one row across the channel, split by
+the center gap, at release 1.0's outline.
 
 ## Status
 
-Main holds release 1.2, the block's power recovery, in progress and not signed off. It is a new
-base layer of exactly release 1.1's function (the locked bench is release 1.1's), at the outline
-and pins of release 1.0, with clock gates in the RTL on the register groups that hold most
-cycles and a clock tree sized to the slew limit (doc/power.rst). The goals are at most 60.2 mW at
-113 MHz and 61.8 mW at 117.5 MHz on the workload, 15% below release 1.1, with every other target
-held and no more cell area than release 1.1 at 113 MHz.
+Main holds release 1.2. It is a new base layer of release 1.1's function with four mends of the
+event data (runs/release12-mends.rst), at the outline and pins of release 1.0, with clock gates
+in the RTL on the register groups that hold most cycles and a clock tree sized to the slew limit
+(doc/power.rst). Both revisions are signed off: SIGNOFF PASS for `signoff/samoa_roi.toml` and
+`signoff/samoa_roi_eco.toml`, each also with `--release`, on the databases of run r12d.
 
-- Baseline r12-base: release 1.1's RTL through the unchanged flow (commit d5d7c35). Sign-off
-  (not recorded) gave 70.646 mW, setup +0.001 ns, hold +0.046 ns, and failed electrical (one
-  pointer table address pin at 0.643 ns of slew against 0.595 ns) and the power goal
-  (runs/release12-power.rst).
-- Trial r12a: the gated RTL of 05:05 with the old clock tree. Sign-off's power, slack and
-  electrical checks passed at 47.882 mW (clock 18.6, sequential 10.8, macros 13.8, logic 4.7),
-  setup +0.0005 ns, hold +0.005 ns. Its whole sign-off passed every check that finished but rtl
-  (DRC was stopped), and its clock tree took the cell area over release 1.1's.
-- Trial r12b: the gated RTL of 06:00 with the new clock tree (before the packer's second set of
-  select copies and the trailer select change). Sign-off's power, slack, electrical and clocks
-  checks passed at 37.773 mW, 47% below the baseline (clock tree 8.4 mW, registers 10.6, SRAMs
-  13.8, logic 4.7), setup +0.423 ns and hold +0.045 ns at 113 MHz, with 923,965 um2 of cells.
-  At 8.5106 ns its own extraction read +0.084 ns before any ECO round.
-- Build r12c: `make gds` of commit 626b4eb stopped in detailed routing on an antenna diode that
-  joined a bank front from outside it (DPL-0017), which commit 74d6a46 mends; it was resumed from
-  its global route and had not reached GDS at the landing.
+Run r12d built commit 8c8a8ed with `make signoff SIGNOFF_FLAGS=--record` from an empty build
+folder in a clean clone. Its 113 MHz layout and sign-off stand. Its ECO round did not meet
+8.5106 ns (-1.035 ns, not taken), so the 117.5 MHz revision comes from the round of commit
+9046a47, which changes only `eco/`, built and signed off in the same clone on that 113 MHz
+database with `make signoff-revision` (runs/release12-r12d.rst). A single `make signoff` of both
+revisions without that stop has not run. The round ran twice on the same database and gave the
+same DEF.
 
-Release 1.2 so far, beside release 1.1 (r12b is a trial of the gated RTL before its last two RTL
-commits, not signed off; its 117.5 MHz figures are the flow's own extraction with no round):
-
-| Target | Limit or goal | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) | 1.2 trial r12b, 113 MHz | 1.2 trial r12b at 8.5106 ns |
+| Target | Limit or goal | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) | 1.2, 113 MHz (r12d) | 1.2, 117.5 MHz (r12d) |
 |---|---|---|---|---|---|
-| Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | 2,067 cycles | 2,067 cycles (bench, RTL) | the same RTL |
-| Read latency | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles (bench, RTL) | the same RTL |
-| Setup, slow corner, with OCV | WNS 0 or better | +0.123 ns | +0.120 ns | +0.423 ns (sign-off slack check) | +0.084 ns (flow) |
-| Hold | 0 or better | +0.047 ns | +0.043 ns | +0.045 ns (sign-off) | +0.042 ns fast (flow) |
-| Power on the workload | 60.2 mW and 61.8 mW | 70.8 mW | 72.7 mW | 37.8 mW (sign-off power check) | not run |
-| Cell area | at most 940,287 um2 at 113 MHz | 940,287 um2 | 940,463 um2 | 923,965 um2 | |
-| Outline | release 1.0's | 4,957.92 by 1,058.40 um | the same | the same | the same |
-| Sign-off | SIGNOFF PASS | PASS | PASS | not run | not run |
+| Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | 2,067 cycles | 2,067 cycles | 2,067 cycles (bench, RTL) |
+| Read latency without contention | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles (bench, RTL) |
+| Setup, slow corner, with OCV | WNS 0 or better | +0.123 ns | +0.120 ns | +0.111 ns | +0.225 ns at 8.5106 ns |
+| Hold, both corners | 0 or better | +0.047 ns fast, +0.116 ns slow | +0.043 ns fast, +0.116 ns slow | +0.036 ns fast, +0.058 ns slow | +0.036 ns fast, +0.058 ns slow |
+| Static IR drop | 3% per rail | 0.15% (1.8 mV) | 0.16% (1.9 mV) | 0.12% (1.4 mV) | 0.12% (1.5 mV) |
+| Power on the workload | at most 60.2 mW and 61.8 mW | 70.8 mW | 72.7 mW | 38.6 mW | 39.3 mW |
+| Cell area | at most 940,287 um2 at 113 MHz | 940,287 um2 | 940,463 um2 | 934,871 um2 | 934,897 um2 |
+| ECO instances touched | at most 4% (timing ECO) | 6.8% against 1.0 | 6.8% against 1.0 | | 0.026% (9 resized, 4 moved) |
+| Outline and pins | release 1.0's | 4,957.92 by 1,058.40 um | the same | the same, LEF pins equal to 1.1's | the same |
+| Cells | 31,000 planned | 35,263 at synthesis, 50,700 placed | 50,720 placed | 35,904 at synthesis, 49,661 placed | 49,661 placed |
+| Sign-off | SIGNOFF PASS | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) |
 
-Power by group at 113 MHz, from sign-off's instance power (runs/release12-power.rst):
+Power and IR drop are on the bench's workload at the typical corner, and throughput is the
+longest event of that workload. Power by sign-off's groups at 113 MHz, release 1.1's function
+through the flow before the clock work (r12-base, runs/release12-power.rst) against r12d:
 
-| Group | Baseline r12-base (mW) | Trial r12b (mW) |
-|---|---|---|
-| Registers | 25.6 | 10.6 |
-| Clock tree cells | 21.8 | 8.4 |
-| SRAMs | 16.6 | 13.8 |
-| Logic and the rest | 6.6 | 5.0 |
-| Total | 70.6 | 37.8 |
+| Group | r12-base (mW) | r12d, 113 MHz (mW) | r12d, 117.5 MHz (mW) |
+|---|---|---|---|
+| Clock network (`clock_power_mw`) | 21.8 | 8.9 | 9.2 |
+| Registers (`sequential_power_mw`) | 25.7 | 11.1 | 11.4 |
+| SRAMs (`macro_power_mw`) | 16.6 | 13.8 | 13.9 |
+| Logic (`combinational_power_mw`) | 6.5 | 4.8 | 4.8 |
+| Total (`power_mw`) | 70.6 | 38.6 | 39.3 |
 
-Open, and not yet run: the whole `make signoff` of release 1.2 from an empty build folder, its
-117.5 MHz ECO round (`eco/round1.tcl` is still release 1.0's round, written from that database's
-paths), the repeat of that round (`make eco-repeat`), the views and the pin comparison of the
-views (`make pins-check`), and the items in signoff/pending: the filter half of the held set
-proof does not end, and `make fit-rc-check` fails (0.331 ns against 0.1 ns). Sign-off's rtl check
-failed on trial r12a on 23 bits of the gather's word, from a register that synthesis merged with
-a state bit that now also drives clock gates; the trailer select was changed to use that state
-bit, and the check then passed on a placed database (runs/release12-power.rst).
+Open items: signoff/pending holds the filter half of the held set proof, which does not end
+(`make proofs-filter`), and `make fit-rc-check`, which fails (0.331 ns against 0.1 ns on
+r12-base's fit). The power recovery's own records (doc/power.rst, runs/release12-power.rst)
+describe the trial layouts r12a and r12b, and the gating and clock tree as built are not yet
+described against r12d.
+
+Release 1.0's timing round, written from the paths of its own database, stays in the tree as
+`eco/release10/round1.tcl`, outside the build and CI. It runs as `eco/round1.tcl` at commit
+6d19f2e.
 
 Releases 1.0 and 1.1 are signed off and stay buildable at commit 6d19f2e:
 
@@ -144,9 +137,8 @@ The test command is `.ci/run`, which runs:
   surviving mutants that the pins cannot show, each with its bad case (doc/testplan.rst,
   Surviving mutants)
 
-A run of `.ci/run` in a clean clone of commit 374bade with an empty HOME on 15 cores, beside a
-layout run, passed all seven steps in 12 minutes 33 seconds. The commits after it change
-documents and records only.
+A run of `.ci/run` in a clean clone of commit 8c8a8ed with an empty HOME on 15 cores, beside a
+layout run, passed all eight steps in 10 minutes 4 seconds.
 
 Outside CI:
 
@@ -155,8 +147,11 @@ Outside CI:
   `make scan-shift`, `make check-floorplan`, `make clock-report`, `make pins-check` and its bad
   case) and the views, and the ECO round (`make eco`) followed by `make eco-signoff` with the
   revision's own checks (`make scan-shift-eco`, `make xcheck-eco`, `make clock-report-eco`) and
-  views. Both revisions are then run with `--release`. The sign-off runs queue in two lanes, one
-  for each clock, since one run holds 15 to 20 GB while its DRC runs (about 90 minutes).
+  views. Both revisions are then run with `--release`, side by side. The sign-off runs queue in
+  two lanes, one for each clock, so that at most two run at once. Two side by side held at most
+  32.8 GB of the machine's 47 GB in run r12d, and DRC took about an hour in each (13 and 14
+  minutes in the release runs, which ran one at a time). `make signoff-base`, `make signoff-revision`, `make signoff-release-base` and
+  `make signoff-release-revision` run the parts on their own.
   `SIGNOFF_FLAGS=--record` adds the runs to runs/signoff.csv.
 - `make views`, `make eco-views`: GDS, abstract LEF, Liberty and SPEF at each corner, netlists and
   the SDC of both modes of each revision (doc/integration.rst, Hand-off views)
