@@ -1,7 +1,7 @@
 Samoa-ROI power
 ===============
 
-Release 1.2 is a new base layer of exactly the release 1.1 function, built to draw at least 15%
+Release 1.2 is a new base layer of the release 1.1 function, built to draw at least 15%
 less on the bench's sustained workload: at most 60.2 mW at 113 MHz and 61.8 mW at 117.5 MHz,
 against release 1.1's 70.8 and 72.7 mW (run r11-h). Power is sign-off's figure, computed at the
 typical corner from the extracted layout and the workload's activity on the final netlist. Every
@@ -114,7 +114,7 @@ clock earlier, which its enable path loses: 0.5 to 0.6 ns for a gate fed from a 
 1.5 ns for a gate with its own feed (design review, P7). ``make clock-report`` gives every
 gate's enable setup and hold slack at both corners.
 
-Release 1.2 has 98 gates, 92 of them new, and 7,077 of its 8,560 flip-flops sit behind one
+Release 1.2 has 98 gates, 92 of them new, and 7,077 of its 8,581 flip-flops sit behind one
 (2,728 in release 1.1). The new gates, their enables and their duty on the workload (``make gate-duty``, a monitor bound to every gate in the RTL simulation):
 
 .. list-table::
@@ -229,3 +229,51 @@ there. Small gates share a gate tap of their column, and a gate whose registers 
 than a column is fed from the smallest trunk node that covers them, through hubs of at most eight
 feeds. A delay that every leaf under a buffer needs is put once ahead of that buffer, in
 ``dlygate4sd1_1`` where it fits (about 0.25 ns for 3 uW) and ``buf_2`` for the rest.
+
+Result
+------
+
+Release 1.2 with the event data mends (run r12d, runs/release12-r12d.rst) draws 38.6 mW at
+113 MHz and 39.3 mW at 117.5 MHz in sign-off, 45% and 46% below release 1.1. By kind at
+113 MHz, from the same tables as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - Ring banks (512x64)
+     - 12
+     - 13.5
+   * - Registers on ``core_clk`` without a clock gate
+     - 1,430
+     - 7.3
+   * - Registers behind a clock gate
+     - 7,077
+     - 3.7
+   * - Clock trunk with its taps and feeds
+     - 266
+     - 3.8
+   * - Clock leaves (1,451 of them ``buf_2``)
+     - 1,665
+     - 3.0
+   * - Balancing delay cells (237 of them ``dlygate4sd1_1``)
+     - 639
+     - 1.1
+   * - Clock branches
+     - 479
+     - 0.8
+   * - Clock gates
+     - 98
+     - 0.2
+   * - Logic
+     - 37,886
+     - 4.8
+   * - Pointer tables, ``reg_clk`` domain, SRAM taps
+     -
+     - 0.5
+
+The clock report of r12d gives a flip-flop skew of 0.570 ns at the slow corner, and the worst
+gate enable slack is 1.142 ns for setup at the slow corner and 0.233 ns for hold at the fast
+corner.

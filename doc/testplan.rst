@@ -476,7 +476,8 @@ with the build.
 that mend fails on its own check of the event and on no assertion of the RTL. On the RTL before
 the mends the cases gave 2 hits (1 and 1b), 4 hits (2 and 2b), 1,400 hits across the damaged
 frame (3), and B's 390 hits of the tag-6 frame 15 frames after B was accepted (4), the same
-outcomes as the weak variants. CI runs both targets.
+outcomes as the weak variants. CI runs both targets. ``make event-cases-netlist`` runs the cases
+on the final netlist of each revision, outside CI.
 
 Two tables with one tag
 -----------------------

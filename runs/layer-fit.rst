@@ -103,3 +103,14 @@ layer:
 
 The global route stage therefore repairs setup with 0.3 ns in hand. Hold, the fast corner and
 the placement estimate were not compared with the extraction.
+
+On release 1.2's layout r12d (the event data mends, with the values fitted on r12-base), the
+check read:
+
+.. code-block:: text
+
+   fit check: setRC.tcl, mean difference +0.381 ns, mean absolute 0.474 ns, worst +1.602 ns at u_stitch_gather.table_frame[0]$_DFF_PN0_/D
+   fit check: flow/lib/layer_rc.tcl, mean difference -0.038 ns, mean absolute 0.202 ns, worst -0.451 ns at u_output_packer.g_entry[7].u_entry_gate.u_cell/GATE
+
+The fitted values are now centred on the extraction, but their spread keeps the mean absolute
+difference over the bar, and the item stays in signoff/pending.

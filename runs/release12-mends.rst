@@ -38,7 +38,10 @@ mended RTL:
      - out of range, no hits; trigger A complete with 362 hits
 
 Cases take 1 to 5 s each. ``make event-cases-bad`` takes each mend out of a copy of the RTL again
-and gave the same outcomes as the column before the mends.
+and gave the same outcomes as the column before the mends. ``make event-cases-netlist`` ran the
+six cases on the final netlists of both revisions of run r12d (runs/release12-r12d.rst), where
+every case passed with the same hits and the same header and trailer cycles as on the RTL, in 6
+to 20 s a case.
 
 The first T = 0 mend
 --------------------
@@ -88,4 +91,3 @@ Not checked
   loaded since reset, which are X in Icarus, and fires on a correct design without it. The
   locked bench runs in Verilator, with two-state values, and does not meet it. The assertion is
   left as it is.
-- The cases run on the RTL only, not on the netlists.

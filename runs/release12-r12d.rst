@@ -69,7 +69,8 @@ in a folder of its own, and both gave the same DEF and netlist (``cmp``). Sign-o
    SIGNOFF PASS samoa_roi_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 ``scan-shift-eco``, ``xcheck-eco`` and ``clock-report-eco`` passed, and the revision's views
-were written and read back.
+were written and read back. ``make event-cases-netlist`` passed all six event data cases on the
+final netlists of both revisions, with the RTL's cycles.
 
 Figures
 -------
@@ -132,4 +133,3 @@ Not run
 -------
 
 - One ``make signoff`` that builds and signs off both revisions without a stop.
-- The event data cases on the netlists.

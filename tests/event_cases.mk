@@ -7,14 +7,14 @@ EVENT_CASES_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 EVENT_CASES_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 EVENT_CASES_SECONDS := 300
 
-.PHONY: event-cases event-cases-bad
+.PHONY: event-cases event-cases-bad event-cases-netlist
 
-# Runs the cases $(3) of tests/event_cases_tb.sv on the RTL folder $(1) in folder $(2). A case passes
+# Runs the cases $(3) of tests/event_cases_tb.sv on the design files $(1) in folder $(2). A case passes
 # only with its pass line, a zero exit and no assertion of the RTL, so a build error or a
 # time-out fails. The bench comes first so that its timescale also covers the RTL files.
 event_cases_run = rm -rf $(2) && mkdir -p $(2) \
   && if ! iverilog -g2012 -DFUNCTIONAL -s event_cases_tb -o $(2)/event_cases.vvp tests/event_cases_tb.sv \
-            $(addprefix $(1)/,$(EVENT_CASES_FILES)) \
+            $(1) \
             $(EVENT_CASES_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
             $(EVENT_CASES_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
             $(EVENT_CASES_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
@@ -48,7 +48,15 @@ event_cases_run = rm -rf $(2) && mkdir -p $(2) \
 
 event-cases:
 	@echo "event_cases_tb on $(EVENT_CASES_RTL)/"
-	@$(call event_cases_run,$(EVENT_CASES_RTL),$(EVENT_CASES_BUILD),$(EVENT_CASES))
+	@$(call event_cases_run,$(addprefix $(EVENT_CASES_RTL)/,$(EVENT_CASES_FILES)),$(EVENT_CASES_BUILD),$(EVENT_CASES))
+
+# NETLISTS
+# The same cases on the final netlist of each revision, outside CI.
+EVENT_CASES_NETLISTS := $(BLOCK_BUILD)/final.v $(ECO_BUILD)/final.v
+
+event-cases-netlist: $(EVENT_CASES_NETLISTS)
+	@$(foreach netlist,$(EVENT_CASES_NETLISTS),echo "event_cases_tb on $(netlist)" \
+	  && $(call event_cases_run,$(netlist),$(EVENT_CASES_BUILD)/$(notdir $(patsubst %/,%,$(dir $(netlist)))),$(EVENT_CASES)) && ) true
 
 # BAD CASES
 # Each patch of tests/cases takes one mend out of a copy of rtl/. Every case that the patch
@@ -65,7 +73,7 @@ rm -rf $(EVENT_CASES_BUILD)/$(1) && mkdir -p $(EVENT_CASES_BUILD)/$(1) && cp -r 
   && { patch -s -p1 --no-backup-if-mismatch -d $(EVENT_CASES_BUILD)/$(1) < tests/cases/$(1).patch \
        || { echo "$(1): the patch does not apply to rtl/"; false; }; } \
   && echo "event_cases_tb on rtl/ with tests/cases/$(1).patch" \
-  && if ( $(call event_cases_run,$(EVENT_CASES_BUILD)/$(1)/rtl,$(EVENT_CASES_BUILD)/$(1)/sim,$(EVENT_CASES_OF_$(1))) ); then \
+  && if ( $(call event_cases_run,$(addprefix $(EVENT_CASES_BUILD)/$(1)/rtl/,$(EVENT_CASES_FILES)),$(EVENT_CASES_BUILD)/$(1)/sim,$(EVENT_CASES_OF_$(1))) ); then \
        echo "$(1): every case passed"; false; fi \
   && for case in $(EVENT_CASES_OF_$(1)); do \
        log=$(EVENT_CASES_BUILD)/$(1)/sim/case_$$case.log; \

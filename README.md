@@ -59,10 +59,10 @@ through the flow before the clock work (r12-base, runs/release12-power.rst) agai
 | Total (`power_mw`) | 70.6 | 38.6 | 39.3 |
 
 Open items: signoff/pending holds the filter half of the held set proof, which does not end
-(`make proofs-filter`), and `make fit-rc-check`, which fails (0.331 ns against 0.1 ns on
-r12-base's fit). The power recovery's own records (doc/power.rst, runs/release12-power.rst)
-describe the trial layouts r12a and r12b, and the gating and clock tree as built are not yet
-described against r12d.
+(`make proofs-filter`), and `make fit-rc-check`, which fails on r12d with a mean absolute
+difference of 0.202 ns against its bar of 0.1 ns. doc/power.rst describes the gating and the clock tree as built, with r12d's
+power by kind, and runs/release12-power.rst keeps the analysis and the trial layouts r12a and
+r12b.
 
 Release 1.0's timing round, written from the paths of its own database, stays in the tree as
 `eco/release10/round1.tcl`, outside the build and CI. It runs as `eco/round1.tcl` at commit
@@ -157,6 +157,7 @@ Outside CI:
   the SDC of both modes of each revision (doc/integration.rst, Hand-off views)
 - `make pins-check`: the abstract's outline and pins against release 1.1's
   (tests/cases/release11_pins.txt, written by scripts/lef_pins.py)
+- `make event-cases-netlist`: the event data cases on the final netlist of each revision
 - `make gate-duty`: every clock gate's enable duty on the workload, from the RTL
 - `make eco-repeat`: the ECO rounds again in a folder of their own, and the DEF compared
 - `make proofs-filter`: the filter half of the held set proof (open, signoff/pending)
