@@ -137,8 +137,8 @@ The test command is `.ci/run`, which runs:
   surviving mutants that the pins cannot show, each with its bad case (doc/testplan.rst,
   Surviving mutants)
 
-A run of `.ci/run` in a clean clone of commit 8c8a8ed with an empty HOME on 15 cores, beside a
-layout run, passed all eight steps in 10 minutes 4 seconds.
+A run of `.ci/run` in a clean clone of commit 4190506 with an empty HOME on 15 cores passed all
+eight steps in 10 minutes 50 seconds. The commit after it changes this README only.
 
 Outside CI:
 
