@@ -47,8 +47,9 @@ same DEF.
 | Sign-off | SIGNOFF PASS | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) |
 
 Power and IR drop are on the bench's workload at the typical corner, and throughput is the
-longest event of that workload. Power by sign-off's groups at 113 MHz, release 1.1's function
-through the flow before the clock work (r12-base, runs/release12-power.rst) against r12d:
+longest event of that workload. Power by sign-off's groups, for release 1.1's function at
+113 MHz through the flow before the clock work (r12-base, runs/release12-power.rst) and for
+r12d:
 
 | Group | r12-base (mW) | r12d, 113 MHz (mW) | r12d, 117.5 MHz (mW) |
 |---|---|---|---|
@@ -60,9 +61,9 @@ through the flow before the clock work (r12-base, runs/release12-power.rst) agai
 
 Open items: signoff/pending holds the filter half of the held set proof, which does not end
 (`make proofs-filter`), and `make fit-rc-check`, which fails on r12d with a mean absolute
-difference of 0.202 ns against its bar of 0.1 ns. doc/power.rst describes the gating and the clock tree as built, with r12d's
-power by kind, and runs/release12-power.rst keeps the analysis and the trial layouts r12a and
-r12b.
+difference of 0.202 ns against its bar of 0.1 ns. doc/power.rst describes the gating and the
+clock tree as built, with r12d's power by kind, and runs/release12-power.rst keeps the analysis
+and the trial layouts r12a and r12b.
 
 Release 1.0's timing round, written from the paths of its own database, stays in the tree as
 `eco/release10/round1.tcl`, outside the build and CI. It runs as `eco/round1.tcl` at commit
