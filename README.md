@@ -139,7 +139,7 @@ The test command is `.ci/run`, which runs:
   Surviving mutants)
 
 A run of `.ci/run` in a clean clone of commit 4190506 with an empty HOME on 15 cores passed all
-eight steps in 10 minutes 50 seconds. The commit after it changes this README only.
+eight steps in 10 minutes 50 seconds. The commits after it change this README only.
 
 Outside CI:
 
