@@ -4,7 +4,8 @@ Samoa-ROI design review
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through
 it. A second reading of the plan added the cases S1 to S5, and the protocol models added M1 and
 M2. The floorplan and clock structure were changed after the second routed pass, and a review of
-that change added F1 and F2, and the review of release 1.2's power plan added P1 to P7. Each row gives the failing case, how
+that change added F1 and F2, the review of release 1.2's power plan added P1 to P7, and the
+review of the event data mends added E1 to E3. Each row gives the failing case, how
 serious it is, the fix now in the specification, and the bench run, model or flow run that covers
 it. Bench runs are named as in the test plan (``+test=NAME``), and models as in the model notes.
 
@@ -231,6 +232,50 @@ the same way from the requirements and the plan alone. P1 to P3 are serious.
        0.6 ns (0.5 to 0.6 ns holds for gates fed from a tap).
      - The power note quotes 1.5 ns. Enables from registers keep over 5 ns at 117.5 MHz.
      - ``make clock-report`` at both corners, sign-off of both revisions
+
+Found in the event data mends
+-----------------------------
+
+The four event data mends change how tables are cleared and how a trigger's frame is found, so
+they were reviewed in the same way from the requirements, the interface note, the specification
+and the RTL change (commit 64d1652).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Frame 9 is damaged and the links resume onto tag 9 (16 frames). A trigger (9, 0) whose
+       last beat reaches the pins four cycles before the last group-191 marker enters the queue
+       in the first cycle of the resumed frame with age 1, so it names the resumed frame. The
+       tag registers still hold the damaged frame 9 for one more cycle, the event starts on it
+       and ends at once with the link-error flag and no hits. It must wait for frame 10 and
+       return the resumed frame's 1,156 hits. A trigger (8, 100) at that cycle gets the
+       overwritten flag instead of out of range, and after a resumption of 15 frames a
+       trigger on the frame after the resumed one gets the link-error flag.
+     - Open. A trial in a scratch copy, which ignores the tag registers in that cycle and the
+       next after an open whose step is not one or two frames, passed all three and the six
+       earlier cases. It needs a new layout of both revisions.
+     - ``make event-cases-open`` (cases 5, 5b, 5c fail), signoff/pending
+   * - E2
+     - The ages step one cycle after the writer's frame, so an event that starts in the first
+       cycle of a new frame is judged on its age before the open. A trigger (5, 100) that
+       entered the queue in the frame-start cycle of frame 8 starts, walks and ends with the
+       overwritten flag when frame 5's table is reopened, where before the mends it was out
+       of range at once.
+     - None. Both outcomes have no hits, and the specification states the race (Pointer
+       tables).
+     - the locked bench, whose model accepts either
+   * - E3
+     - The specification said that an event which starts on a table that the open clears
+       always ends with the overwritten flag. When that table is damaged, the event ends at once
+       with the link-error flag.
+     - The sentence now gives both outcomes.
+     - review reasoning only
 
 Minor
 -----

@@ -90,7 +90,9 @@ valid tables have the same tag. The gather treats a cleared table as reopened. N
 writer's frame changes two cycles before the tag registers do, and the gather's frame ages one
 cycle before them, so in the first cycle of the new frame an event can still start on a table
 that the open clears. Such an event ends with the overwritten flag when the clear arrives,
-before it has read a word.
+before it has read a word, or at once with the link-error flag when that table is damaged.
+After a resumption of 15 or 16 frames this also catches a trigger that names the resumed frame
+or a skipped one (design review, E1), which is open.
 
 An entry (one per group, 0 to 191) is written in the cycle after the group's last word is written:
 

@@ -479,6 +479,13 @@ frame (3), and B's 390 hits of the tag-6 frame 15 frames after B was accepted (4
 outcomes as the weak variants. CI runs both targets. ``make event-cases-netlist`` runs the cases
 on the final netlist of each revision, outside CI.
 
+``make event-cases-open`` runs cases 5, 5b and 5c, which fail on the present RTL (design review,
+E1). A trigger enters the queue in the first cycle after a resumption of 16 frames (5: it names
+the resumed frame, 5b: a skipped frame) or 15 frames (5c: the frame after the resumed one). They
+gave 0 hits with the link-error flag, 0 hits with the overwritten flag, and 0 hits with the
+link-error flag, against 1,156 hits, out of range and 1,133 hits. A trial mend in a scratch copy
+of the RTL passed all three. They stay out of CI until the RTL is mended.
+
 Two tables with one tag
 -----------------------
 

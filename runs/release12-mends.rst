@@ -83,6 +83,25 @@ answers 26 and the gather half of 97, and passed with its bad cases.
    PASS  coverage     3 of 3 items passed, 87 s
    PASS  mutants      2 of 2 items passed, 180 s
 
+Review
+------
+
+A review of the change from the requirements, the documents and the RTL worked the corner
+cases through it (design review, E1 to E3). It found one failing case of the same cause as
+cases 3 and 4: after a resumption of 15 or 16 frames, a trigger that enters the queue in the
+first cycle of the resumed frame is aged against the new frame, while the tag registers hold
+the old frames for one more cycle. The cases 5, 5b and 5c of ``make event-cases-open`` show it:
+
+.. code-block:: text
+
+   EVENT_CASE 5 FAIL: trigger 2 (N 9, T 0): 0 hits, flags 00100, header in core cycle 2934, trailer in core cycle 2935, expected 1156 hits with flags 00000
+   EVENT_CASE 5b FAIL: trigger 2 (N 8, T 100): 0 hits, flags 01000, header in core cycle 2934, trailer in core cycle 2936, expected 0 hits with flags 00001
+   EVENT_CASE 5c FAIL: trigger 2 (N 9, T 0): 0 hits, flags 00100, header in core cycle 2934, trailer in core cycle 2935, expected 1133 hits with flags 00000
+
+A trial in a scratch copy of the RTL, which ignores the tag registers in the open's cycle and the
+next when the step is not one or two frames, passed the three cases and cases 1 to 4. The locked
+bench did not run on it. The mend is open, because it needs a new layout of both revisions.
+
 Not checked
 -----------
 

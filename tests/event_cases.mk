@@ -7,7 +7,7 @@ EVENT_CASES_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 EVENT_CASES_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 EVENT_CASES_SECONDS := 300
 
-.PHONY: event-cases event-cases-bad event-cases-netlist
+.PHONY: event-cases event-cases-bad event-cases-netlist event-cases-open
 
 # Runs the cases $(3) of tests/event_cases_tb.sv on the design files $(1) in folder $(2). A case passes
 # only with its pass line, a zero exit and no assertion of the RTL, so a build error or a
@@ -57,6 +57,16 @@ EVENT_CASES_NETLISTS := $(BLOCK_BUILD)/final.v $(ECO_BUILD)/final.v
 event-cases-netlist: $(EVENT_CASES_NETLISTS)
 	@$(foreach netlist,$(EVENT_CASES_NETLISTS),echo "event_cases_tb on $(netlist)" \
 	  && $(call event_cases_run,$(netlist),$(EVENT_CASES_BUILD)/$(notdir $(patsubst %/,%,$(dir $(netlist)))),$(EVENT_CASES)) && ) true
+
+# OPEN CASES
+# A trigger that enters the queue in the first cycle after a resumption of 15 or 16 frames is
+# looked up in the tag registers before the open clears them. These cases fail on the present
+# RTL and stand in signoff/pending, outside CI.
+EVENT_CASES_OPEN := 5 5b 5c
+
+event-cases-open:
+	@echo "event_cases_tb on $(EVENT_CASES_RTL)/, open cases"
+	@$(call event_cases_run,$(addprefix $(EVENT_CASES_RTL)/,$(EVENT_CASES_FILES)),$(EVENT_CASES_BUILD)/open,$(EVENT_CASES_OPEN))
 
 # BAD CASES
 # Each patch of tests/cases takes one mend out of a copy of rtl/. Every case that the patch

@@ -812,6 +812,50 @@ module event_cases_tb;
     result_pass = outcome_first != 0 && outcome_second != 0;
   endtask
 
+  // CASE 5
+  // A resumption of 15 or 16 frames, and a trigger whose last beat reaches the pins four cycles
+  // before the last group-191 marker, so that it enters the gather's queue in the first cycle
+  // of the resumed frame, while the tag registers still hold the frames before the open. The
+  // trigger names the resumed frame (5), a skipped frame (5b), or the frame after a resumption
+  // of 15 frames (5c).
+  localparam int SETTLING_OFFSET = -4;
+
+  task automatic case_settling(input int variant);
+    int damaged;
+    int frame_resumed;
+    int frame_after;
+    int number;
+
+    push_sync(4'd4);
+    for (int tag = 5; tag <= 8; tag++) push_frame(new_frame(4'(tag), $sformatf("%0d", tag)), STYLE_FULL);
+    damaged = new_frame(4'd9, "9 (damaged)");
+    push_damaged_frame(damaged, 40, variant == 2 ? 4'd7 : 4'd8);
+    frame_resumed = new_frame(variant == 2 ? 4'd8 : 4'd9, "resumed");
+    push_frame(frame_resumed, STYLE_FULL);
+    frame_after = new_frame(frame_tag[frame_resumed] + 4'd1, "after the resumed one");
+    push_frame(frame_after, STYLE_FULL);
+    push_frame(new_frame(frame_tag[frame_after] + 4'd1, "after"), STYLE_FULL);
+
+    wait_links(group_last[damaged][LAST_GROUP] + SETTLING_OFFSET);
+    if (variant == 0) begin
+      number = push_trigger(frame_tag[frame_resumed], 0);
+      expect_range(frame_resumed, frame_after, 0);
+    end else if (variant == 1) begin
+      number = push_trigger(frame_tag[frame_resumed] - 4'd1, 100);
+      expect_range(-1, -1, 100);
+    end else begin
+      number = push_trigger(frame_tag[frame_after], 0);
+      expect_range(frame_after, frame_after + 1, 0);
+    end
+    wait_events(number);
+
+    report_frames();
+    $display("last group-191 marker of the damaged frame at the pins in core cycle %0d, trigger's last beat in core cycle %0d",
+             group_end_cycle(damaged, LAST_GROUP), trigger_cycle[number - 1]);
+    report_event(number);
+    check_exact(number, variant == 1 ? OUT_OF_RANGE : NO_FLAG);
+  endtask
+
   // SEQUENCE
   initial begin
     int number;
@@ -844,6 +888,9 @@ module event_cases_tb;
     else if (case_name == "2b") case_recent_tag(1'b1);
     else if (case_name == "3") case_own_tag();
     else if (case_name == "4") case_waiting_trigger();
+    else if (case_name == "5") case_settling(0);
+    else if (case_name == "5b") case_settling(1);
+    else if (case_name == "5c") case_settling(2);
     else bench_error($sformatf("unknown case %s", case_name));
 
     if (event_open) mismatch($sformatf("an event of trigger %0d has no trailer", open_header[59:44]));

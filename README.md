@@ -59,9 +59,18 @@ r12d:
 | Logic (`combinational_power_mw`) | 6.5 | 4.8 | 4.8 |
 | Total (`power_mw`) | 70.6 | 38.6 | 39.3 |
 
-Open items: signoff/pending holds the filter half of the held set proof, which does not end
-(`make proofs-filter`), and `make fit-rc-check`, which fails on r12d with a mean absolute
-difference of 0.202 ns against its bar of 0.1 ns. doc/power.rst describes the gating and the
+Open items, in signoff/pending:
+
+- A review of the mends found one more case of the same cause (doc/design_review.rst, E1). A
+  trigger that enters the queue in the first cycle after a resumption of 15 or 16 frames is
+  looked up in the tag registers before the open clears them, and its event can end with no
+  hits and a false flag. `make event-cases-open` runs its three cases, which fail. The mend
+  needs a new layout of both revisions.
+- The filter half of the held set proof does not end (`make proofs-filter`).
+- `make fit-rc-check` fails on r12d with a mean absolute difference of 0.202 ns against its bar
+  of 0.1 ns.
+
+ doc/power.rst describes the gating and the
 clock tree as built, with r12d's power by kind, and runs/release12-power.rst keeps the analysis
 and the trial layouts r12a and r12b.
 
