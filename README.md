@@ -147,8 +147,9 @@ The test command is `.ci/run`, which runs:
   surviving mutants that the pins cannot show, each with its bad case (doc/testplan.rst,
   Surviving mutants)
 
-A run of `.ci/run` in a clean clone of commit 4190506 with an empty HOME on 15 cores passed all
-eight steps in 10 minutes 50 seconds. The commits after it change this README only.
+A run of `.ci/run` in a clean clone of commit fb7d776 with an empty HOME on 15 cores passed all
+eight steps in 10 minutes 44 seconds. The commits after it change this README and the pending
+list's wording only.
 
 Outside CI:
 
