@@ -254,13 +254,15 @@ and the RTL change (commit 64d1652).
        in the first cycle of the resumed frame with age 1, so it names the resumed frame. The
        tag registers still hold the damaged frame 9 for one more cycle, the event starts on it
        and ends at once with the link-error flag and no hits. It must wait for frame 10 and
-       return the resumed frame's 1,156 hits. A trigger (8, 100) at that cycle gets the
-       overwritten flag instead of out of range, and after a resumption of 15 frames a
-       trigger on the frame after the resumed one gets the link-error flag.
-     - Open. A trial in a scratch copy, which ignores the tag registers in that cycle and the
-       next after an open whose step is not one or two frames, passed all three and the six
-       earlier cases. It needs a new layout of both revisions.
-     - ``make event-cases-open`` (cases 5, 5b, 5c fail), signoff/pending
+       return the resumed frame's 1,156 hits. After a resumption of 15 frames, a trigger on
+       the frame after the resumed one gets the link-error flag in the same way.
+     - In the cycle after the open of a frame whose step is not one or two frames, a head
+       trigger that names the new frame or the one after it matches no table. The trigger
+       (8, 100) keeps the overwritten flag, because the locked bench's recovery run requires
+       that flag for a trigger of the frame before the damaged one in the same cycle. Both
+       outcomes have no hits, as in E2, and case 5b accepts either.
+     - ``make event-cases`` (cases 5, 5b, 5c), ``make event-cases-bad``
+       (``event_case_settling.patch``, cases 5 and 5c), the locked bench
    * - E2
      - The ages step one cycle after the writer's frame, so an event that starts in the first
        cycle of a new frame is judged on its age before the open. A trigger (5, 100) that

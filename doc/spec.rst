@@ -88,11 +88,15 @@ frame back from one 17 frames back (a resumption onto the damaged frame's own ta
 frames with equal tags). Every valid table thus holds one of the last three frames, and no two
 valid tables have the same tag. The gather treats a cleared table as reopened. Note that the
 writer's frame changes two cycles before the tag registers do, and the gather's frame ages one
-cycle before them, so in the first cycle of the new frame an event can still start on a table
-that the open clears. Such an event ends with the overwritten flag when the clear arrives,
-before it has read a word, or at once with the link-error flag when that table is damaged.
-After a resumption of 15 or 16 frames this also catches a trigger that names the resumed frame
-or a skipped one (design review, E1), which is open.
+cycle before them. After a step of one or two frames, an event can therefore still start in the
+first cycle of the new frame on a table that the open reuses or clears. Such an event ends with
+the overwritten flag when the open arrives, before it has read a word, or at once with the
+link-error flag when that table is damaged. After a longer step, a trigger that enters the queue
+in the first cycle of the new frame is looked up in the next cycle, against the tags before the
+clear. An event for a frame behind the new one can start there on a table that the clear
+removes, and it ends with the overwritten flag. A trigger that names the new frame or the one
+after it matches no table in that cycle, because an old table with its tag after 15 or 16
+skipped frames is never its frame, so it waits for its frames.
 
 An entry (one per group, 0 to 191) is written in the cycle after the group's last word is written:
 

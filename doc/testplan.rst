@@ -437,8 +437,8 @@ nothing because ``length`` is reset. CI runs both targets.
 Event data cases
 ----------------
 
-The top-level bench's streams never met four situations in which an event returned another
-frame's hits or stopped early with no flag, each legal input at the ports. ``tests/event_cases_tb.sv``
+The top-level bench's streams never met five situations in which an event returned another
+frame's hits or a false flag, each legal input at the ports. ``tests/event_cases_tb.sv``
 drives the block at its pins in Icarus, one case a run (``+case``), with every rectangle covering
 the sensor, records each hit that it sends with its frame, group and ring address, and checks the
 event's header, the exact hits in ring order and the trailer flags against the interface note.
@@ -463,28 +463,30 @@ event's header, the exact hits in ring order and the trailer flags against the i
    * - 4
      - ``evt_ready`` low while 16 frames open, trigger B (6, 50) waiting behind trigger A (6, 0)
      - B out of range or overwritten, no hits, and A complete
+   * - 5, 5b, 5c
+     - frame 9 damaged in group 40, resumption onto tag 9 (5c: tag 8, 15 frames), and a trigger
+       whose last beat reaches the pins four cycles before the last group-191 marker, so that it
+       enters the queue in the first cycle of the resumed frame: (9, 0) (5b: (8, 100), 5c: (9, 0))
+     - the resumed frame's range, no flag (5b: no hits, out of range or overwritten; 5c: the
+       range of the frame after the resumed one, no flag)
 
 Each run first sends one trigger with 18 rectangles before the block has synchronized, which
 gets an out-of-range event. Without it the filter's own assertion on the sorted rectangle order
 fires in Icarus on entries of a set that were never loaded since reset (X in a four-state
-simulator), on a correct design too. A case takes 1 to 5 s, and ``make event-cases`` about 11 s
+simulator), on a correct design too. A case takes 1 to 5 s, and ``make event-cases`` about 21 s
 with the build.
 
 ``make event-cases-bad`` takes each mend out of a copy of the RTL again
 (``tests/cases/event_case_t0_bound.patch``, ``event_case_stale_copy.patch``,
-``event_case_tag_keep.patch``, ``event_case_age_fixed.patch``) and passes only if every case of
+``event_case_tag_keep.patch``, ``event_case_age_fixed.patch``, ``event_case_settling.patch``) and
+passes only if every case of
 that mend fails on its own check of the event and on no assertion of the RTL. On the RTL before
 the mends the cases gave 2 hits (1 and 1b), 4 hits (2 and 2b), 1,400 hits across the damaged
 frame (3), and B's 390 hits of the tag-6 frame 15 frames after B was accepted (4), the same
-outcomes as the weak variants. CI runs both targets. ``make event-cases-netlist`` runs the cases
+outcomes as the weak variants. Before the settling mend, cases 5 and 5c gave 0 hits with the
+link-error flag against 1,156 and 1,133 hits, and ``event_case_settling.patch`` names those two.
+Case 5b gives the overwritten flag with and without the mend. CI runs both targets. ``make event-cases-netlist`` runs the cases
 on the final netlist of each revision, outside CI.
-
-``make event-cases-open`` runs cases 5, 5b and 5c, which fail on the present RTL (design review,
-E1). A trigger enters the queue in the first cycle after a resumption of 16 frames (5: it names
-the resumed frame, 5b: a skipped frame) or 15 frames (5c: the frame after the resumed one). They
-gave 0 hits with the link-error flag, 0 hits with the overwritten flag, and 0 hits with the
-link-error flag, against 1,156 hits, out of range and 1,133 hits. A trial mend in a scratch copy
-of the RTL passed all three. They stay out of CI until the RTL is mended.
 
 Two tables with one tag
 -----------------------

@@ -267,9 +267,30 @@ module stitch_gather
   logic              next_started;
   logic              lookup_ready;
 
+  // After a resumption of more than two frames the tag registers show the clear two cycles
+  // after writer_open. A trigger that enters the queue in writer_open is aged against the new
+  // frame and looked up in the next cycle, against the old tags. When it names the new frame or
+  // the one after, an old table of the same tag is not its frame, so it matches no table in
+  // that cycle. An older frame's event starts there and ends with the overwritten flag.
+  logic open_long;
+  logic open_long_held;
+  logic lookup_stale;
+
+  assign open_long = writer_open & (frame_step != 4'd1) & (frame_step != 4'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_long_held <= 1'b0;
+    end else begin
+      open_long_held <= open_long;
+    end
+  end
+
+  assign lookup_stale = open_long_held & ((head_age == 3'd0) | (head_age == 3'd1));
+
   always_comb begin
     for (int index = 0; index < TABLES; index++) begin
-      frame_match[index] = table_state[index].valid & (table_state[index].frame == head.frame);
+      frame_match[index] = ~lookup_stale & table_state[index].valid & (table_state[index].frame == head.frame);
       next_match[index] = table_state[index].valid & (table_state[index].frame == frame_next);
       damaged_bits[index] = table_state[index].damaged;
       truncated_bits[index] = table_state[index].truncated;

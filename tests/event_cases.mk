@@ -1,13 +1,13 @@
 # EVENT DATA CASES
 EVENT_CASES_RTL := rtl
 EVENT_CASES_BUILD := build/event_cases
-EVENT_CASES := 1 1b 2 2b 3 4
+EVENT_CASES := 1 1b 2 2b 3 4 5 5b 5c
 EVENT_CASES_FILES = $(notdir $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 EVENT_CASES_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 EVENT_CASES_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 EVENT_CASES_SECONDS := 300
 
-.PHONY: event-cases event-cases-bad event-cases-netlist event-cases-open
+.PHONY: event-cases event-cases-bad event-cases-netlist
 
 # Runs the cases $(3) of tests/event_cases_tb.sv on the design files $(1) in folder $(2). A case passes
 # only with its pass line, a zero exit and no assertion of the RTL, so a build error or a
@@ -58,25 +58,16 @@ event-cases-netlist: $(EVENT_CASES_NETLISTS)
 	@$(foreach netlist,$(EVENT_CASES_NETLISTS),echo "event_cases_tb on $(netlist)" \
 	  && $(call event_cases_run,$(netlist),$(EVENT_CASES_BUILD)/$(notdir $(patsubst %/,%,$(dir $(netlist)))),$(EVENT_CASES)) && ) true
 
-# OPEN CASES
-# A trigger that enters the queue in the first cycle after a resumption of 15 or 16 frames is
-# looked up in the tag registers before the open clears them. These cases fail on the present
-# RTL and stand in signoff/pending, outside CI.
-EVENT_CASES_OPEN := 5 5b 5c
-
-event-cases-open:
-	@echo "event_cases_tb on $(EVENT_CASES_RTL)/, open cases"
-	@$(call event_cases_run,$(addprefix $(EVENT_CASES_RTL)/,$(EVENT_CASES_FILES)),$(EVENT_CASES_BUILD)/open,$(EVENT_CASES_OPEN))
-
 # BAD CASES
 # Each patch of tests/cases takes one mend out of a copy of rtl/. Every case that the patch
 # names must then fail on its own check of the event, not on a build error, a time-out or an
 # assertion of the RTL.
-EVENT_CASES_BAD := event_case_t0_bound event_case_stale_copy event_case_tag_keep event_case_age_fixed
+EVENT_CASES_BAD := event_case_t0_bound event_case_stale_copy event_case_tag_keep event_case_age_fixed event_case_settling
 EVENT_CASES_OF_event_case_t0_bound := 1 1b
 EVENT_CASES_OF_event_case_stale_copy := 2 2b
 EVENT_CASES_OF_event_case_tag_keep := 3
 EVENT_CASES_OF_event_case_age_fixed := 4
+EVENT_CASES_OF_event_case_settling := 5 5c
 
 define event_cases_bad
 rm -rf $(EVENT_CASES_BUILD)/$(1) && mkdir -p $(EVENT_CASES_BUILD)/$(1) && cp -r rtl $(EVENT_CASES_BUILD)/$(1)/ \

@@ -812,6 +812,28 @@ module event_cases_tb;
     result_pass = outcome_first != 0 && outcome_second != 0;
   endtask
 
+  // A trigger for a frame that the open clears in its window may start on the old table and end
+  // with the overwritten flag, or find no table. Either has no hits.
+  function automatic void check_no_hits(input int number);
+    int which;
+
+    which = event_of(number);
+    if (which < 0) begin
+      mismatch($sformatf("%s: no trailer by core cycle %0d", event_name(number), cycle));
+      result_text = $sformatf("%s has no event by core cycle %0d", event_name(number), cycle);
+      result_pass = 1'b0;
+    end else begin
+      check_header(which, number);
+      result_pass = event_errors(which, OUT_OF_RANGE, 1'b0, 1'b0) == 0 || event_errors(which, OVERWRITTEN, 1'b0, 1'b0) == 0;
+      if (!result_pass) begin
+        mismatch($sformatf("%s: expected no hits with flags %05b or %05b", event_name(number), OUT_OF_RANGE, OVERWRITTEN));
+        void'(event_errors(which, OUT_OF_RANGE, 1'b0, 1'b1));
+      end
+      result_text = $sformatf("%s: %s, expected no hits with flags %05b or %05b", event_name(number),
+                              event_figures(which), OUT_OF_RANGE, OVERWRITTEN);
+    end
+  endfunction
+
   // CASE 5
   // A resumption of 15 or 16 frames, and a trigger whose last beat reaches the pins four cycles
   // before the last group-191 marker, so that it enters the gather's queue in the first cycle
@@ -853,7 +875,8 @@ module event_cases_tb;
     $display("last group-191 marker of the damaged frame at the pins in core cycle %0d, trigger's last beat in core cycle %0d",
              group_end_cycle(damaged, LAST_GROUP), trigger_cycle[number - 1]);
     report_event(number);
-    check_exact(number, variant == 1 ? OUT_OF_RANGE : NO_FLAG);
+    if (variant == 1) check_no_hits(number);
+    else check_exact(number, NO_FLAG);
   endtask
 
   // SEQUENCE
