@@ -746,11 +746,78 @@ proc level_sizes {} {
   return $changes
 }
 
+# WIDE LEAVES
+# A gate with few registers spread along the strip can get a leaf whose loads lie over 1 mm
+# apart, which even a buf_16 drives at 0.17 ns of slew at the typical corner. Such a leaf's
+# registers are split at the widest gap between them, and the side away from the buffer gets a
+# sibling buffer on the same feed, so that no stage is added.
+proc split_leaf {inst} {
+  set input [[$inst findITerm A] getNet]
+  if {[llength [loads $input]] >= 8} {
+    return 0
+  }
+  set output [[$inst getFirstOutput] getNet]
+  set registers [lsort -integer -index 0 [lmap iterm [loads $output] {list {*}[pin_location $iterm] $iterm}]]
+  if {[llength $registers] < 2} {
+    return 0
+  }
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $registers]} {incr index} {
+    set gap [expr {[lindex $registers $index 0] - [lindex $registers $index-1 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  lassign [pin_location [$inst getFirstOutput]] driver_x
+  set west [lrange $registers 0 $cut-1]
+  set east [lrange $registers $cut end]
+  set west_x [expr {[tcl::mathop::+ {*}[lmap load $west {lindex $load 0}]] / [llength $west]}]
+  set east_x [expr {[tcl::mathop::+ {*}[lmap load $east {lindex $load 0}]] / [llength $east]}]
+  if {abs($driver_x - $west_x) > abs($driver_x - $east_x)} {
+    set far $west
+  } else {
+    set far $east
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+  set sibling [add_buffer [$inst getMaster] $input $x $y]
+  foreach load $far {
+    [lindex $load 2] disconnect
+    [lindex $load 2] connect $sibling
+  }
+  return 1
+}
+
+proc wide_leaves {} {
+  set largest [lindex $::clock_buffer_sizes end]
+  set split 0
+  foreach inst [tree_buffers] {
+    if {[[$inst getMaster] getName] eq $largest && [drives_registers $inst] \
+        && [load_slew $inst] > $::clock_slew_limit} {
+      incr split [split_leaf $inst]
+    }
+  }
+  return $split
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 while {[resize [slow_tree_buffers]] + [resize [level_sizes]]} {
   estimate_parasitics -placement
 }
+while {[set split [wide_leaves]]} {
+  puts "clock: $split wide leaves split"
+  estimate_parasitics -placement
+  while {[resize [slow_tree_buffers]] + [resize [level_sizes]]} {
+    estimate_parasitics -placement
+  }
+}
+set over [lsearch -all -inline -not [lmap inst [tree_buffers] {
+  expr {[load_slew $inst] > $clock_slew_limit ? [$inst getName] : ""}
+}] {}]
+puts "clock: [llength $over] tree buffers over the slew limit at their loads: [lrange $over 0 9]"
 set sizes {}
 foreach inst [tree_buffers] {
   dict incr sizes [[$inst getMaster] getName]
