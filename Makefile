@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 THREADS ?= 8
 
-.PHONY: all bench xcheck proofs proofs-filter ci-bench ci-early ci-floorplan clean
+.PHONY: all bench xcheck proofs ci-bench ci-early ci-floorplan clean
 
 all: place
 
@@ -40,15 +40,9 @@ proofs:
 	bash tests/cases/held_set_proof.sh good order
 	! bash tests/cases/held_set_proof.sh bad order > build/proofs/held_set_bad.log 2>&1
 	grep -q "DONE (FAIL" build/proofs/held_set_bad.log
-
-# The filter half of the held set proof. With the filter's clock gates it runs on every clock
-# edge (multiclock), and its good case had not ended after 60 minutes, so it stays out of CI
-# and open in signoff/pending.
-proofs-filter:
-	mkdir -p build/proofs
 	bash tests/cases/held_set_proof.sh good filter
 	! bash tests/cases/held_set_proof.sh bad filter > build/proofs/held_set_filter_bad.log 2>&1
-	grep -q "DONE (FAIL" build/proofs/held_set_filter_bad.log
+	grep -q "basecase.*Assert failed in held_set_filter: claim_" build/proofs/held_set_filter_bad.log
 
 scan-shift:
 	bash scripts/scan_shift.sh

@@ -398,11 +398,23 @@ Neither check is part of sign-off, whose count keeps both mutants as survivors.
 
 From release 1.2 the filter and the gather have clock gates, so ``held_set_proof.sh`` reads a
 model of the gate cell (``tests/cases/clock_gate_cell.sv``) and proves on every clock edge
-(``multiclock``). The gather's order proof passes in seconds, and its bad case fails. The filter
-proof had not ended after 60 minutes, so mutant 95 (96 in release 1.2's draw) is not shown
-equivalent for release 1.2, and the item is open (signoff/pending). ``make proofs`` runs the
-output-cone check and the order proof with their bad cases, and CI runs it. ``make
-proofs-filter`` runs the filter proof.
+(``multiclock``). The gather's order proof passes in seconds, and its bad case fails. With
+``abc pdr`` the filter proof had not ended in 2 h 39 min, because the claim alone is not
+inductive: the two copies' rectangle registers load through set selects that differ whenever
+the set registers differ. The filter proof is now a k-induction (``smtbmc`` with Yices, which
+serves here because the filter holds no wide sum) with lemmas that are proved with it:
+
+- the two copies agree in every register except the set register
+- the filter's set register holds the set of the last header
+- the copy's set register holds it too once an idle cycle has followed the header
+- the gated clocks of both copies agree once the gate latches have settled
+
+They close the induction at depth 4, and the proof passes in about a minute (with z3 in place
+of Yices, in 4 min 36 s, run once). The bad case
+searches from reset to depth 12 and must fail on the claim itself, not only on a lemma. It does
+at step 9, where the bad copy still holds set 0 when the first data word after a set-2 header
+arrives. Mutant 95 (97 in the present draw) is thus shown equivalent at the block's pins again.
+``make proofs`` runs the output-cone check and both proofs with their bad cases, and CI runs it.
 
 Release 1.2's mutant run on the gated RTL caught 29 of 30 and 18 of 20 mutants, with coverage of
 99.8% of lines and 99.6% of branches. Its survivors were mutant 26 (a bit of the entry count,
@@ -410,7 +422,8 @@ mutant 20 above), mutant 96 (the set register's load, mutant 95 above), and muta
 gather's ``first_known`` without its reset, which sign-off's prover did not settle in its time
 limit. The run after the gather's trailer select change (commit c2fd776) left 26 and 96. The run
 on the mended gather (the event data cases below) left 26, 90 and 97, where 97 is the set
-register's load of mutant 95 above in that draw.
+register's load of mutant 95 above in that draw, and the run after the settling mend (commit
+23fb7b9) left 26 and 97.
 
 Register block test
 -------------------

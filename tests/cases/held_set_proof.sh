@@ -33,6 +33,13 @@ if [ "$(diff "$repo/rtl/roi_filter.sv" "$out/roi_filter_mutant.sv" | grep -c '^>
   exit 1
 fi
 
+# The filter proof is a k-induction, which its lemmas close at depth 4. The bad case searches from
+# reset to depth 12 and keeps going after the first lemma fails, so that the claim fails too (step 9).
+depth=4
+if [ "$case" = bad ]; then
+  depth=12
+fi
+
 cat > "$out/held_set.sby" <<SBY
 [tasks]
 order
@@ -41,9 +48,11 @@ filter
 [options]
 mode prove
 multiclock on
+filter: depth $depth
 
 [engines]
-abc pdr
+order: abc pdr
+filter: smtbmc --keep-going yices
 
 [script]
 order: read_slang -D FORMAL $repo/rtl/samoa_roi_pkg.sv $repo/rtl/clock_gate.sv $repo/tests/cases/clock_gate_cell.sv $gather $repo/tests/cases/held_set_proof.sv --top held_set_order

@@ -138,8 +138,46 @@ module held_set_filter
   always_comb begin
     if (started) begin
       assume (ordered);
-      assert (design_word == mutant_word);
-      assert (design_keep == mutant_keep);
+      claim_word: assert (design_word == mutant_word);
+      claim_keep: assert (design_keep == mutant_keep);
+    end
+  end
+
+  // LEMMAS
+  // The copies differ in the set register only. The filter's set follows the last valid word,
+  // which after a header carries the header's set, and the copy's set follows the last idle word,
+  // which carries it too once an idle cycle has followed the header. Data words come only then,
+  // so both copies load the same rectangles and the claim is inductive.
+  logic [ROI_SETS-1:0] header_onehot;
+
+  always_comb begin
+    for (int set = 0; set < ROI_SETS; set++) header_onehot[set] = u_monitor.header_set == 2'(set);
+  end
+
+  always_comb begin
+    lemma_stage_a: assert ({u_design.stage_a_valid, u_design.stage_a_kind, u_design.stage_a_set,
+                            u_design.stage_a_halves, u_design.stage_a_data}
+                           == {u_mutant.stage_a_valid, u_mutant.stage_a_kind, u_mutant.stage_a_set,
+                               u_mutant.stage_a_halves, u_mutant.stage_a_data});
+    lemma_rectangles: assert (u_design.stage_a_rectangles == u_mutant.stage_a_rectangles
+                              && u_design.stage_a_rectangle_valid == u_mutant.stage_a_rectangle_valid);
+    lemma_hits: assert (u_design.hit_row == u_mutant.hit_row && u_design.hit_column == u_mutant.hit_column);
+    lemma_stage_b: assert ({u_design.stage_b_valid, u_design.stage_b_kind, u_design.stage_b_set,
+                            u_design.stage_b_halves, u_design.stage_b_data, u_design.filter_keep}
+                           == {u_mutant.stage_b_valid, u_mutant.stage_b_kind, u_mutant.stage_b_set,
+                               u_mutant.stage_b_halves, u_mutant.stage_b_data, u_mutant.filter_keep});
+    lemma_design_set: assert (u_design.held_set == header_onehot);
+    lemma_copy_set: assert (!u_monitor.idle_since_header || u_mutant.held_set == header_onehot);
+    lemma_last_set: assert (!u_monitor.header_seen || u_monitor.last_set == u_monitor.header_set);
+  end
+
+  // The gate latches start free and agree from the first low clock phase on.
+  for (genvar group = 0; group < (ROI_COUNT + 2) / 3; group++) begin : g_gate
+    always_comb begin
+      if (started) begin
+        lemma_gates: assert (u_design.g_group[group].rectangles_clock == u_mutant.g_group[group].rectangles_clock
+                             && u_design.g_group[group].hit_clock == u_mutant.g_group[group].hit_clock);
+      end
     end
   end
 

@@ -59,16 +59,8 @@ r12d:
 | Logic (`combinational_power_mw`) | 6.5 | 4.8 | 4.8 |
 | Total (`power_mw`) | 70.6 | 38.6 | 39.3 |
 
-Open items, in signoff/pending:
-
-- A review of the mends found one more case of the same cause (doc/design_review.rst, E1). A
-  trigger that enters the queue in the first cycle after a resumption of 15 or 16 frames is
-  looked up in the tag registers before the open clears them, and its event can end with no
-  hits and a false flag. `make event-cases-open` runs its three cases, which fail. The mend
-  needs a new layout of both revisions.
-- The filter half of the held set proof does not end (`make proofs-filter`).
-- `make fit-rc-check` fails on r12d with a mean absolute difference of 0.202 ns against its bar
-  of 0.1 ns.
+Open item, in signoff/pending: `make fit-rc-check` fails on r12d with a mean absolute
+difference of 0.202 ns against its bar of 0.1 ns.
 
  doc/power.rst describes the gating and the
 clock tree as built, with r12d's power by kind, and runs/release12-power.rst keeps the analysis
@@ -141,11 +133,12 @@ The test command is `.ci/run`, which runs:
   trailer), each of which must fail for its own reason
 - `make event-cases`, `make event-cases-bad`: the directed event data cases at the pins (a T = 0
   event whose range ends inside one word, resumptions onto recent tags and onto the damaged
-  frame's own tag, a trigger that waits while its tag comes round), and the four weak variants
-  that take each mend out again, each of which must fail its own cases
-- `make proofs`: the output-cone check and the SBY proof of the gather's word order behind the
-  surviving mutants that the pins cannot show, each with its bad case (doc/testplan.rst,
-  Surviving mutants)
+  frame's own tag, a trigger that waits while its tag comes round, a trigger that enters the
+  queue in the first cycle after a long resumption), and the five weak variants that take each
+  mend out again, each of which must fail its own cases
+- `make proofs`: the output-cone check and the SBY proofs of the gather's word order and of the
+  filter's set register behind the surviving mutants that the pins cannot show, each with its
+  bad case (doc/testplan.rst, Surviving mutants)
 
 A run of `.ci/run` in a clean clone of commit fb7d776 with an empty HOME on 15 cores passed all
 eight steps in 10 minutes 44 seconds. The commits after it change this README and the pending
@@ -171,7 +164,6 @@ Outside CI:
 - `make event-cases-netlist`: the event data cases on the final netlist of each revision
 - `make gate-duty`: every clock gate's enable duty on the workload, from the RTL
 - `make eco-repeat`: the ECO rounds again in a folder of their own, and the DEF compared
-- `make proofs-filter`: the filter half of the held set proof (open, signoff/pending)
 - `make fit-rc`, `make fit-rc-check`: fit the layer values of the estimates to the extraction
   of a routed build, and time the 100 worst endpoints on the global route against it
   (runs/layer-fit.rst)
