@@ -750,7 +750,8 @@ proc level_sizes {} {
 # A gate with few registers spread along the strip can get a leaf whose loads lie over 1 mm
 # apart, which even a buf_16 drives at 0.17 ns of slew at the typical corner. Such a leaf's
 # registers are split at the widest gap between them, and the side away from the buffer gets a
-# sibling buffer on the same feed, so that no stage is added.
+# sibling buffer on the same feed, so that no stage is added. The sibling starts at buf_2 and
+# is sized with the rest, because a buf_16 for every split cost 2,300 um2.
 proc split_leaf {inst} {
   set input [[$inst findITerm A] getNet]
   if {[llength [loads $input]] >= 8} {
@@ -782,7 +783,7 @@ proc split_leaf {inst} {
   }
   set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
   set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
-  set sibling [add_buffer [$inst getMaster] $input $x $y]
+  set sibling [add_buffer [[ord::get_db] findMaster [lindex $::clock_buffer_sizes 0]] $input $x $y]
   foreach load $far {
     [lindex $load 2] disconnect
     [lindex $load 2] connect $sibling
