@@ -456,7 +456,8 @@ No hold repair was needed. The round ran twice on the same database at 8 threads
 same DEF and netlist, and ``make eco-repeat`` makes that comparison. Sign-off of the revision
 (run r12d, runs/release12-r12d.rst) passed with setup +0.225 ns, hold +0.036 ns at the fast
 corner, 39.298 mW on the workload and 13 of 49,661 instances touched (0.026%), and so did its
-``--release`` run.
+``--release`` run. On the database of run r12f (runs/release12-r12f.rst) the same round sized
+8 cells and moved 4 (0.024%), from -0.060 ns to +0.106 ns, and the revision passed sign-off.
 
 Earlier open items
 ------------------

@@ -100,7 +100,8 @@ the old frames for one more cycle. The cases 5, 5b and 5c of ``make event-cases-
 
 A trial in a scratch copy of the RTL, which ignores the tag registers in the open's cycle and the
 next when the step is not one or two frames, passed the three cases and cases 1 to 4. The locked
-bench did not run on it. The mend is open, because it needs a new layout of both revisions.
+bench did not run on it, and it later failed there. The mend of commit 23fb7b9 and its layout
+are in runs/release12-r12e.rst.
 
 Not checked
 -----------

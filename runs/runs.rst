@@ -476,6 +476,42 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 49,661
      - 934,897
      - release12-r12d
+   * - r12e
+     - release 1.2 with the settling mend (commit 23fb7b9)
+     - ``make signoff`` in a clean clone of 23fb7b9; clock slew 171.26 ps at the typical corner
+       on 3 clock pins (limit 150) in both revisions, stopped in DRC
+     - +0.071
+     - 0.0
+     - +0.029
+     - 0
+     -
+     -
+     -
+     - release12-r12f
+   * - r12f
+     - the same, leaf split in the tree (commit eaa0d9d)
+     - ``make signoff`` in a clean clone of eaa0d9d without a stop; 113 MHz passes every check
+       but the cell area goal (941,048 um2, at most 940,287), 39.151 mW
+     - +0.279
+     - 0.0
+     - +0.035
+     - 0
+     - 0
+     - 49,923
+     - 941,048
+     - release12-r12f
+   * - r12f-eco
+     - the same
+     - ECO round of 9046a47 at 8.5106 ns from -0.060 ns: 117.5 MHz revision, SIGNOFF PASS,
+       39.856 mW
+     - +0.106
+     - 0.0
+     - +0.035
+     - 0
+     - 0
+     - 49,923
+     - 941,075
+     - release12-r12f
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record

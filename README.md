@@ -10,61 +10,64 @@ registers (GATHER_CONFLICTS, EVENT_CYCLES_MAX) on a register port. It is a flat 
 SG13G2, built for 113 MHz, and its 117.5 MHz revision is made by timing ECO rounds on the routed
 113 MHz database.
 
-![Routed layout, 4.96 mm by 1.06 mm](runs/release12-r12d.png)
+![Routed layout, 4.96 mm by 1.06 mm](runs/release12-r12f.png)
 
-The picture is the GDS of release 1.2's 113 MHz layout (run r12d, runs/release12-r12d.rst):
+The picture is the GDS of release 1.2's 113 MHz layout (run r12f, runs/release12-r12f.rst):
 twelve ring banks in two rows, the three pointer tables in one row across the channel, split by
 the center gap, at release 1.0's outline.
 
 ## Status
 
-Main holds release 1.2. It is a new base layer of release 1.1's function with four mends of the
-event data (runs/release12-mends.rst), at the outline and pins of release 1.0, with clock gates
-in the RTL on the register groups that hold most cycles and a clock tree sized to the slew limit
-(doc/power.rst). Both revisions are signed off: SIGNOFF PASS for `signoff/samoa_roi.toml` and
-`signoff/samoa_roi_eco.toml`, each also with `--release`, on the databases of run r12d.
+Main holds release 1.2. It is a new base layer of release 1.1's function with five mends of the
+event data (runs/release12-mends.rst, runs/release12-r12f.rst), at the outline and pins of
+release 1.0, with clock gates in the RTL on the register groups that hold most cycles and a
+clock tree sized to the slew limit (doc/power.rst).
 
-Run r12d built commit 8c8a8ed with `make signoff SIGNOFF_FLAGS=--record` from an empty build
-folder in a clean clone. Its 113 MHz layout and sign-off stand. Its ECO round did not meet
-8.5106 ns (-1.035 ns, not taken), so the 117.5 MHz revision comes from the round of commit
-9046a47, which changes only `eco/`, built and signed off in the same clone on that 113 MHz
-database with `make signoff-revision` (runs/release12-r12d.rst). A single `make signoff` of both
-revisions without that stop has not run. The round ran twice on the same database and gave the
-same DEF.
+Run r12f built commit eaa0d9d with one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder in a clean clone, without a stop. The 117.5 MHz revision passes sign-off: SIGNOFF
+PASS for `signoff/samoa_roi_eco.toml`, also with `--release`. The 113 MHz design passes every
+check of `signoff/samoa_roi.toml` but its cell area goal, at 941,048 um2 against 940,287 um2
+(761 um2, 0.08% over), so release 1.2 is not signed off. That miss stands in signoff/pending.
+It comes from the clock tree change that fixed a leaf's clock slew (171 ps against 150 ps in
+run r12e). Commit 38169c0 makes the new leaf buffers smaller, which took 2,317 um2 off at global
+route, but `make signoff` has not run on it, so main's flow now builds a layout that is not
+r12f's. The other commits after eaa0d9d change tests, proofs and documents only.
 
-| Target | Limit or goal | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) | 1.2, 113 MHz (r12d) | 1.2, 117.5 MHz (r12d) |
+| Target | Limit or goal | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) | 1.2, 113 MHz (r12f) | 1.2, 117.5 MHz (r12f) |
 |---|---|---|---|---|---|
 | Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | 2,067 cycles | 2,067 cycles | 2,067 cycles (bench, RTL) |
 | Read latency without contention | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles (bench, RTL) |
-| Setup, slow corner, with OCV | WNS 0 or better | +0.123 ns | +0.120 ns | +0.111 ns | +0.225 ns at 8.5106 ns |
-| Hold, both corners | 0 or better | +0.047 ns fast, +0.116 ns slow | +0.043 ns fast, +0.116 ns slow | +0.036 ns fast, +0.058 ns slow | +0.036 ns fast, +0.058 ns slow |
-| Static IR drop | 3% per rail | 0.15% (1.8 mV) | 0.16% (1.9 mV) | 0.12% (1.4 mV) | 0.12% (1.5 mV) |
-| Power on the workload | at most 60.2 mW and 61.8 mW | 70.8 mW | 72.7 mW | 38.6 mW | 39.3 mW |
-| Cell area | at most 940,287 um2 at 113 MHz | 940,287 um2 | 940,463 um2 | 934,871 um2 | 934,897 um2 |
-| ECO instances touched | at most 4% (timing ECO) | 6.8% against 1.0 | 6.8% against 1.0 | | 0.026% (9 resized, 4 moved) |
+| Setup, slow corner, with OCV | WNS 0 or better | +0.123 ns | +0.120 ns | +0.279 ns | +0.106 ns at 8.5106 ns |
+| Hold, both corners | 0 or better | +0.047 ns fast, +0.116 ns slow | +0.043 ns fast, +0.116 ns slow | +0.035 ns fast, +0.062 ns slow | +0.035 ns fast |
+| Static IR drop | 3% per rail | 0.15% (1.8 mV) | 0.16% (1.9 mV) | 0.15% (1.85 mV) | 0.16% (1.92 mV) |
+| Power on the workload | at most 60.2 mW and 61.8 mW | 70.8 mW | 72.7 mW | 39.2 mW | 39.9 mW |
+| Cell area | at most 940,287 um2 at 113 MHz | 940,287 um2 | 940,463 um2 | 941,048 um2, over | 941,075 um2 |
+| ECO instances touched | at most 4% (timing ECO) | 6.8% against 1.0 | 6.8% against 1.0 | | 0.024% (8 resized, 4 moved) |
 | Outline and pins | release 1.0's | 4,957.92 by 1,058.40 um | the same | the same, LEF pins equal to 1.1's | the same |
-| Cells | 31,000 planned | 35,263 at synthesis, 50,700 placed | 50,720 placed | 35,904 at synthesis, 49,661 placed | 49,661 placed |
-| Sign-off | SIGNOFF PASS | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) |
+| Cells | 31,000 planned | 35,263 at synthesis, 50,700 placed | 50,720 placed | 35,878 at synthesis, 49,923 placed | 49,923 placed |
+| Sign-off | SIGNOFF PASS | PASS (`--release`) | PASS (`--release`) | FAIL on the area goal, all else passes | PASS (`--release`) |
 
 Power and IR drop are on the bench's workload at the typical corner, and throughput is the
 longest event of that workload. Power by sign-off's groups, for release 1.1's function at
 113 MHz through the flow before the clock work (r12-base, runs/release12-power.rst) and for
-r12d:
+r12f:
 
-| Group | r12-base (mW) | r12d, 113 MHz (mW) | r12d, 117.5 MHz (mW) |
+| Group | r12-base (mW) | r12f, 113 MHz (mW) | r12f, 117.5 MHz (mW) |
 |---|---|---|---|
-| Clock network (`clock_power_mw`) | 21.8 | 8.9 | 9.2 |
+| Clock network (`clock_power_mw`) | 21.8 | 9.4 | 9.8 |
 | Registers (`sequential_power_mw`) | 25.7 | 11.1 | 11.4 |
 | SRAMs (`macro_power_mw`) | 16.6 | 13.8 | 13.9 |
 | Logic (`combinational_power_mw`) | 6.5 | 4.8 | 4.8 |
-| Total (`power_mw`) | 70.6 | 38.6 | 39.3 |
+| Total (`power_mw`) | 70.6 | 39.2 | 39.9 |
 
-Open item, in signoff/pending: `make fit-rc-check` fails on r12d with a mean absolute
-difference of 0.202 ns against its bar of 0.1 ns.
+Open items, in signoff/pending:
 
- doc/power.rst describes the gating and the
-clock tree as built, with r12d's power by kind, and runs/release12-power.rst keeps the analysis
-and the trial layouts r12a and r12b.
+- The 113 MHz cell area goal, above.
+- `make fit-rc-check` fails on r12f with a mean absolute difference of 0.157 ns against its bar
+  of 0.1 ns.
+
+doc/power.rst describes the gating and the clock tree as built, with r12d's power by kind, and
+runs/release12-power.rst keeps the analysis and the trial layouts r12a and r12b.
 
 Release 1.0's timing round, written from the paths of its own database, stays in the tree as
 `eco/release10/round1.tcl`, outside the build and CI. It runs as `eco/round1.tcl` at commit
@@ -140,9 +143,9 @@ The test command is `.ci/run`, which runs:
   filter's set register behind the surviving mutants that the pins cannot show, each with its
   bad case (doc/testplan.rst, Surviving mutants)
 
-A run of `.ci/run` in a clean clone of commit fb7d776 with an empty HOME on 15 cores passed all
-eight steps in 10 minutes 44 seconds. The commits after it change this README and the pending
-list's wording only.
+A run of `.ci/run` in a clean clone of commit 3c74363 with an empty HOME on 7 of the 15 cores,
+beside a layout run, passed all eight steps in 18 minutes 50 seconds, 7.6 minutes of them in
+`make proofs`.
 
 Outside CI:
 
@@ -152,9 +155,9 @@ Outside CI:
   case) and the views, and the ECO round (`make eco`) followed by `make eco-signoff` with the
   revision's own checks (`make scan-shift-eco`, `make xcheck-eco`, `make clock-report-eco`) and
   views. Both revisions are then run with `--release`, side by side. The sign-off runs queue in
-  two lanes, one for each clock, so that at most two run at once. Two side by side held at most
-  32.8 GB of the machine's 47 GB in run r12d, and DRC took about an hour in each (13 and 14
-  minutes in the release runs, which ran one at a time). `make signoff-base`, `make signoff-revision`, `make signoff-release-base` and
+  two lanes, one for each clock, so that at most two run at once. Run r12f took 2 h 41 min and
+  held at most 33.1 GB of the machine's 47 GB. DRC took 82 and 79 minutes in the two sign-offs
+  side by side, and 17 and 18 minutes in the release runs. `make signoff-base`, `make signoff-revision`, `make signoff-release-base` and
   `make signoff-release-revision` run the parts on their own.
   `SIGNOFF_FLAGS=--record` adds the runs to runs/signoff.csv.
 - `make views`, `make eco-views`: GDS, abstract LEF, Liberty and SPEF at each corner, netlists and
