@@ -257,7 +257,8 @@ and the RTL change (commit 64d1652).
        return the resumed frame's 1,156 hits. After a resumption of 15 frames, a trigger on
        the frame after the resumed one gets the link-error flag in the same way.
      - In the cycle after the open of a frame whose step is not one or two frames, a head
-       trigger that names the new frame or the one after it matches no table. The trigger
+       trigger that names the new frame or the one after it matches no table (commit
+       23fb7b9). The trigger
        (8, 100) keeps the overwritten flag, because the locked bench's recovery run requires
        that flag for a trigger of the frame before the damaged one in the same cycle. Both
        outcomes have no hits, as in E2, and case 5b accepts either.
