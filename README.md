@@ -143,9 +143,9 @@ The test command is `.ci/run`, which runs:
   filter's set register behind the surviving mutants that the pins cannot show, each with its
   bad case (doc/testplan.rst, Surviving mutants)
 
-A run of `.ci/run` in a clean clone of commit 3c74363 with an empty HOME on 7 of the 15 cores,
-beside a layout run, passed all eight steps in 18 minutes 50 seconds, 7.6 minutes of them in
-`make proofs`.
+A run of `.ci/run` in a clean clone of commit 0f5a61c with an empty HOME on 7 of the 15 cores,
+beside a layout run, passed all eight steps in 19 minutes 4 seconds, 6.75 minutes of them in
+`make proofs`. The commits after it change documents only.
 
 Outside CI:
 
