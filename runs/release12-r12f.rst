@@ -174,5 +174,15 @@ commit 38169c0 siblings start at buf_2 and are sized by the slew loop. On the sa
 database (r12e's and r12f's are the same file) the tree step gave 929,327 um2 against 931,616
 um2, and global route 932,605 um2 against r12f's 934,922 um2, 2,317 um2 less. Setup read
 +0.365 ns and slow-corner hold -0.016 ns at global route, before the post-route repair (r12f:
-+0.331 and +0.005 ns). That change has not been laid out to GDS, so whether the final area
-meets the goal is not known.
++0.331 and +0.005 ns).
+
+We then continued that scratch build (a worktree of commit 23fb7b9 with 38169c0's tree step,
+restarted from r12f's placed database, not a clean clone) to GDS. Its final database reads
+939,518 um2 of cells, counted as sign-off counts them (the same count gives r12f's 941,048), so
+769 um2 under the goal, with +0.472 ns of setup and +0.031 ns of hold at the fast corner in the
+flow's own report. ``signoff run signoff/samoa_roi.toml`` on it passed every check that had
+finished when the session ended (design, size, structure, placement, grid, antenna, bench,
+parasitics, equiv, electrical, crossings, slack, corners, macros, coverage, gatesim, clocks,
+constrained, exceptions, sdc, mutants, power, ir, routing, rtl, lvs). DRC was still running
+and the goals had not been judged, so this is no sign-off. The next step is
+``make signoff SIGNOFF_FLAGS=--record`` of main in a clean clone.

@@ -29,9 +29,9 @@ PASS for `signoff/samoa_roi_eco.toml`, also with `--release`. The 113 MHz design
 check of `signoff/samoa_roi.toml` but its cell area goal, at 941,048 um2 against 940,287 um2
 (761 um2, 0.08% over), so release 1.2 is not signed off. That miss stands in signoff/pending.
 It comes from the clock tree change that fixed a leaf's clock slew (171 ps against 150 ps in
-run r12e). Commit 38169c0 makes the new leaf buffers smaller, which took 2,317 um2 off at global
-route, but `make signoff` has not run on it, so main's flow now builds a layout that is not
-r12f's. The other commits after eaa0d9d change tests, proofs and documents only.
+run r12e). Commit 38169c0 makes the new leaf buffers smaller. A scratch layout of it from
+r12f's placed database reads 939,518 um2, but `make signoff` has not run on it, so main's flow
+now builds a layout that is not r12f's (runs/release12-r12f.rst, Next step). The other commits after eaa0d9d change tests, proofs and documents only.
 
 | Target | Limit or goal | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) | 1.2, 113 MHz (r12f) | 1.2, 117.5 MHz (r12f) |
 |---|---|---|---|---|---|
