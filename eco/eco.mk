@@ -66,7 +66,7 @@ eco-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
 	  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.gds
 
 # OWN CHECKS OF THE REVISION
-.PHONY: scan-shift-eco xcheck-eco clock-report-eco
+.PHONY: scan-shift-eco xcheck-eco clock-report-eco eco-unchanged-check eco-unchanged-check-bad
 
 # The four-state reset run on the revision's netlist. It failed, as it must, on a copy whose
 # evt_valid flip-flop had its reset tied off and its D pin on its own Q.
@@ -78,6 +78,21 @@ scan-shift-eco: $(ECO_BUILD)/final.v
 
 clock-report-eco: $(ECO_BUILD)/final.odb
 	$(FLOW_RUN) scripts/clock_report.tcl $< 2>&1 | tee $(ECO_BUILD)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
+
+# Where no round changes a cell, the revision's layout is its start, and signoff's frozen check
+# stops there, so this check stands in. It counts the touched instances against 4% and holds
+# the database, DEF and netlist to the start's. The bad case moves one cell in a copy of the DEF.
+ECO_START_VIEWS := $(ECO_START) $(ECO_BUILD)/final.odb $(basename $(ECO_START)).def $(ECO_BUILD)/final.def \
+  $(basename $(ECO_START)).v $(ECO_BUILD)/final.v
+
+eco-unchanged-check: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v
+	python3 scripts/eco_touched.py $(ECO_BUILD)/$(ECO_LAST)_changes.rpt $(ECO_START_VIEWS)
+
+eco-unchanged-check-bad: $(ECO_BUILD)/final.def
+	sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $< > $(ECO_BUILD)/unchanged_bad.def
+	! python3 scripts/eco_touched.py $(ECO_BUILD)/$(ECO_LAST)_changes.rpt \
+	  $(basename $(ECO_START)).def $(ECO_BUILD)/unchanged_bad.def > $(ECO_BUILD)/unchanged_bad.log 2>&1
+	grep -q "differs from" $(ECO_BUILD)/unchanged_bad.log
 
 # REPEATABILITY
 # The rounds again from the same 113 MHz database in a folder of their own, at the same thread

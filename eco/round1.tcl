@@ -1,15 +1,13 @@
 # ROUND 1: THE GATHER'S FIRST TABLE REQUEST
-# The 113 MHz database of release 1.2 (run r12d) reads -0.228 ns and -1.2 ns of TNS at 8.5106 ns
-# on its own extraction, on seven endpoints, table_read_group[0] to [6]. Each path leaves the
-# head trigger's frame tag (u_stitch_gather.g_entry[0].held[18]), whose compare with the three
-# table tags decides the walk's first table request, and runs through sg13g2_buf_1 cells that
-# placement repair built for the fanout limit of 8. The first of them (fanout1466) takes 1.06 ns
-# on 0.18 pF. The next paths, at +0.076 ns, run from the writer's open group to its address
-# register. Sizing the cell of the longest stage of every path under 0.1 ns, one step up in
-# each pass, clears both groups, and the cells keep their places and pins. A first round that
-# let repair_design add six buffers for its slew and fanout margins ended at -1.035 ns after
-# routing and was not taken, so no buffer is added here. Hold is repaired with delay cells,
-# held to 1% of the instances.
+# The round sizes the cell of the longest stage of every path under 0.1 ns at 8.5106 ns, one
+# step up in each pass, and the cells keep their places and pins. It was written from the paths
+# of release 1.2's database r12d, which read -0.228 ns on seven endpoints, table_read_group[0]
+# to [6]. Each leaves the head trigger's frame tag (u_stitch_gather.g_entry[0].held[18]) and
+# runs through sg13g2_buf_1 cells that placement repair built for the fanout limit of 8, the
+# first of them (fanout1466) at 1.06 ns on 0.18 pF. A first form that let repair_design add
+# buffers for its slew and fanout margins ended at -1.035 ns after routing, so no buffer is
+# added. Hold is repaired with delay cells, held to 1% of the instances. On the database of run
+# r12g the start reads +0.133 ns at 8.5106 ns, so the round changes no cell and is not taken.
 
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl

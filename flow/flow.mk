@@ -148,7 +148,7 @@ clock-report: $(BLOCK_BUILD)/final.odb
 # own checks run on the 113 MHz layout, and again on the 117.5 MHz ECO revision that the rounds
 # build from it. A check that fails stands as open when signoff/pending names it.
 SIGNOFF_CHECKS := xcheck scan-shift check-floorplan clock-report pins-check pins-check-bad
-ECO_CHECKS := scan-shift-eco xcheck-eco clock-report-eco
+ECO_CHECKS := scan-shift-eco xcheck-eco clock-report-eco eco-unchanged-check eco-unchanged-check-bad
 
 define run_checks
 for check in $(1); do \
