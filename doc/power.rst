@@ -222,7 +222,10 @@ The trunk, its columns and taps stay as in the floorplan note, and so does the s
 SRAM taps. The tree builder gets ``buf_2`` and ``buf_4`` only, and every tree buffer is then
 raised one size at a time, level by level within its group, until the slew at each of its loads
 is at most 0.18 ns at the slow corner, which leaves a fifth of the typical 150 ps limit for
-routing (design review, P6). Trunk repeaters stand 450 um apart. The builder's root buffer
+routing (design review, P6). A leaf that is still over the limit at ``buf_16`` is split at the
+widest gap between its registers, and the registers beyond it get a second leaf on the same
+feed, so no stage is added. That leaf starts at ``buf_2`` and is sized with the rest. Trunk
+repeaters stand 450 um apart. The builder's root buffer
 behind each tap is removed, and so is a branch level whose buffers drive eight loads or fewer
 within 400 um. A gate is moved to the middle of its registers before its feed is built and held
 there. Small gates share a gate tap of their column, and a gate whose registers spread over more

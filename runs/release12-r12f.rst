@@ -186,3 +186,5 @@ parasitics, equiv, electrical, crossings, slack, corners, macros, coverage, gate
 constrained, exceptions, sdc, mutants, power, ir, routing, rtl, lvs). DRC was still running
 and the goals had not been judged, so this is no sign-off. The next step is
 ``make signoff SIGNOFF_FLAGS=--record`` of main in a clean clone.
+
+That run is r12g (runs/release12-r12g.rst).

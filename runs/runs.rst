@@ -512,6 +512,30 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 49,923
      - 941,075
      - release12-r12f
+   * - r12g
+     - the same, siblings from buf_2 (commit 38169c0)
+     - ``make signoff`` in a clean clone of 90267d8; 113 MHz passes every check, cell area
+       939,518 um2, 39.070 mW; at 8.5106 ns +0.133 ns
+     - +0.472
+     - 0.0
+     - +0.031
+     - 0
+     - 0
+     - 49,920
+     - 939,518
+     - release12-r12g
+   * - r12g-eco
+     - the same
+     - ECO round of 9046a47 at 8.5106 ns sizes no cell; the revision is the 113 MHz layout, and
+       sign-off stops frozen on it, all else passes, 39.774 mW
+     - +0.133
+     - 0.0
+     - +0.031
+     - 0
+     - 0
+     - 49,920
+     - 939,518
+     - release12-r12g
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record
