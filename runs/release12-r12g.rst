@@ -122,6 +122,17 @@ The 113 MHz design passed, and the revision failed on its two open items alone:
 
 The two release runs took 23 minutes side by side.
 
+With the tool rows in place, ``signoff run signoff/samoa_roi_eco.toml`` on the same build (its
+own output folder, 1 h 43 min alone) gave the verdict that the command allows for such a
+revision:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 16 s
+   PASS  drc          3 of 3 items passed, 6162 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   SIGNOFF OPEN samoa_roi_eco (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, levels, faults
+
 Figures
 -------
 

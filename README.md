@@ -35,7 +35,8 @@ signoff 1.6d cannot judge on such a revision: frozen stops because its start is 
 layout, and the goal on instances touched needs that check's counts. Both stand in
 signoff/pending as `tool:` rows, and `make eco-unchanged-check` stands in for them (0 of 49,935
 instances touched, database, DEF and netlist equal to the start's). The revision is therefore not
-signed off by the command, and release 1.2 is signed off at 113 MHz only. The revision's
+signed off by the command (SIGNOFF OPEN, 29 checks passed), and release 1.2 is signed off at
+113 MHz only. The revision's
 `--release` run passed the other 29 checks and failed on those two open items.
 
 | Target | Limit or goal | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) | 1.2, 113 MHz (r12g) | 1.2, 117.5 MHz (r12g) |
@@ -50,7 +51,7 @@ signed off by the command, and release 1.2 is signed off at 113 MHz only. The re
 | ECO instances touched | at most 4% (timing ECO) | 6.8% against 1.0 | 6.8% against 1.0 | | none, the round is not taken (own count) |
 | Outline and pins | release 1.0's | 4,957.92 by 1,058.40 um | the same | the same, LEF pins equal to 1.1's | the same |
 | Cells | 31,000 planned | 35,263 at synthesis, 50,700 placed | 50,720 placed | 35,878 at synthesis, 49,920 placed | 49,920 placed |
-| Sign-off | SIGNOFF PASS | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) | two `tool:` items open, all else passes |
+| Sign-off | SIGNOFF PASS | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) | OPEN on two `tool:` items, all else passes |
 
 Power and IR drop are on the bench's workload at the typical corner, and throughput is the
 longest event of that workload. Power by sign-off's groups, for release 1.1's function at
