@@ -224,9 +224,9 @@ The frame that a trigger names is fixed as the trigger enters the gather's queue
 after its last beat at the pins. The frame distance is taken then, against the frame being
 written, and every frame that starts while the trigger waits adds to it, with the frames that a
 resumption skipped. The range is judged on that distance when the event starts, and again at each
-frame start while the event waits for frame N + 1. A tag that comes round again therefore never
-names a younger frame. An event whose frame N + 1 has not started waits for it, unless frame N is
-damaged.
+frame start while the event waits for frame N + 1. A trigger that is out of range as it enters the
+queue stays out of range. A tag that comes round again therefore never names a younger frame. An
+event whose frame N + 1 has not started waits for it, unless frame N is damaged.
 
 An event that ends early returns a prefix of its hits in ring order:
 
