@@ -24,13 +24,14 @@ global_route -end_incremental
 
 # TIMING REPAIR
 # The routed clock wires read slower than their placement estimate, which moves hold most
-# where a gated branch meets the main tree. Setup is repaired with 0.3 ns in hand, because
-# even with the fitted layer values the global route reads the 100 worst endpoints of the
-# extracted layout 0.5 ns better on average (coupling along the Metal5 lanes, and detours).
+# where a gated branch meets the main tree. Setup is repaired with 0.1 ns in hand, because
+# single endpoints of the extracted layout read up to 0.09 ns worse than this estimate (run
+# r12g), though most read better, since the estimate draws a wire from every pin to the
+# centre of its routing cell.
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -setup_margin 0.3
+repair_timing -setup -skip_pin_swap -setup_margin 0.1
 remove_buffer_chains 4
-repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.3
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.1
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 join_fences $reach
