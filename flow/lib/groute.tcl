@@ -26,8 +26,8 @@ global_route -end_incremental
 # The routed clock wires read slower than their placement estimate, which moves hold most
 # where a gated branch meets the main tree. Setup is repaired with 0.1 ns in hand, because
 # single endpoints of the extracted layout read up to 0.09 ns worse than this estimate (run
-# r12g), though most read better, since the estimate draws a wire from every pin to the
-# centre of its routing cell.
+# r12g). Most read better, because the estimate gives nets under 5 fF 1.4 to 2.7 times their
+# extracted wire capacitance.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin 0.1
 remove_buffer_chains 4
