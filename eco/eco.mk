@@ -81,17 +81,19 @@ clock-report-eco: $(ECO_BUILD)/final.odb
 
 # Where no round changes a cell, the revision's layout is its start, and signoff's frozen check
 # stops there, so this check stands in. It counts the touched instances against 4% and holds
-# the database, DEF and netlist to the start's. The bad case moves one cell in a copy of the DEF.
+# the database, DEF and netlist to the start's. The bad case reads a report of no change and
+# moves one cell in a copy of the start's DEF, so it fails whatever the rounds did.
 ECO_START_VIEWS := $(ECO_START) $(ECO_BUILD)/final.odb $(basename $(ECO_START)).def $(ECO_BUILD)/final.def \
   $(basename $(ECO_START)).v $(ECO_BUILD)/final.v
 
 eco-unchanged-check: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v
 	python3 scripts/eco_touched.py $(ECO_BUILD)/$(ECO_LAST)_changes.rpt $(ECO_START_VIEWS)
 
-eco-unchanged-check-bad: $(ECO_BUILD)/final.def
+eco-unchanged-check-bad: $(basename $(ECO_START)).def
+	mkdir -p $(ECO_BUILD)
 	sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $< > $(ECO_BUILD)/unchanged_bad.def
-	! python3 scripts/eco_touched.py $(ECO_BUILD)/$(ECO_LAST)_changes.rpt \
-	  $(basename $(ECO_START)).def $(ECO_BUILD)/unchanged_bad.def > $(ECO_BUILD)/unchanged_bad.log 2>&1
+	! python3 scripts/eco_touched.py tests/cases/eco_no_change.rpt \
+	  $< $(ECO_BUILD)/unchanged_bad.def > $(ECO_BUILD)/unchanged_bad.log 2>&1
 	grep -q "differs from" $(ECO_BUILD)/unchanged_bad.log
 
 # REPEATABILITY
