@@ -459,14 +459,26 @@ corner, 39.298 mW on the workload and 13 of 49,661 instances touched (0.026%), a
 ``--release`` run. On the database of run r12f (runs/release12-r12f.rst) the same round sized
 8 cells and moved 4 (0.024%), from -0.060 ns to +0.106 ns, and the revision passed sign-off.
 
-The database of run r12g (runs/release12-r12g.rst) reads +0.133 ns at 8.5106 ns, so the round
-sizes no cell and is not taken, and the revision's database, DEF and netlist are the 113 MHz
-ones. The revision passes every check of its sign-off but frozen, which signoff 1.6d stops
-because its start is the final layout, and the goal on instances touched, which needs that
-check's counts. Both stand in signoff/pending as tool rows. ``make eco-unchanged-check`` stands
-in for them: it holds the last round's count of touched instances to 4% and, where no cell was
-touched, the revision's database, DEF and netlist byte for byte to the start's. Its bad case,
-``make eco-unchanged-check-bad``, moves one cell in a copy of the DEF and must fail.
+On the database of run r12g (runs/release12-r12g.rst) the round sized nothing, since the start
+read +0.133 ns, and signoff 1.6d stopped its frozen check on a revision that is its start.
+``make eco-unchanged-check`` covers that case: it holds the last round's count of touched
+instances to 4% and, where no cell was touched, the revision's database, DEF and netlist byte
+for byte to the start's. Its bad case, ``make eco-unchanged-check-bad``, reads a report of no
+change (tests/cases/eco_no_change.rpt) and a copy of the start's DEF with one cell moved, and
+must fail.
+
+The database of run r12h (runs/release12-r12h.rst), built with 0.1 ns of setup margin at global
+route instead of 0.3 ns, reads -0.043 ns at 8.5106 ns. The round sized 6 cells in two passes
+(``fanout103``, ``fanout22``, ``fanout17``, ``fanout21``, ``_37467_``, ``_37435_``), and its
+hold step added 3 buffers on 3 endpoints under its 0.03 ns hold margin, and 3 cells
+were moved by legalization:
+
+.. code-block:: text
+
+   eco: round1 setup 0.104 ns (tns 0.0) against -0.043 ns (tns -0.0) at its start, taken
+
+The revision passed sign-off with frozen and the touched goal judged (12 of 49,899 instances,
+0.024%), and so did its ``--release`` run.
 
 Earlier open items
 ------------------
@@ -474,5 +486,4 @@ Earlier open items
 Every earlier open item of this revision is closed on the frozen netlist. The table reads meet
 the period, the last round is taken only when it is better than its start, and the capacitance
 pins and the tie net's antenna are gone from the 113 MHz layout. The round with its fix in place
-runs inside one ``make signoff`` from an empty build folder (eco-6). Only the two tool rows
-above are open.
+runs inside one ``make signoff`` from an empty build folder (eco-6 and r12h).

@@ -439,7 +439,7 @@ RTL freeze
 
 The RTL was first frozen from commit b723405, which added the table clearing of M1 and the table
 read assertion of M2 (design review). Release 1.2's base layer is frozen from commit 23fb7b9,
-the event data mends with the settling mend of E1, whose layout is run r12g. A later change
+the event data mends with the settling mend of E1, whose layout is run r12h. A later change
 under ``rtl/`` needs a reason
 from a report, a review or a failing test, and is recorded in runs/ with the run that called for
 it.

@@ -186,4 +186,5 @@ RTL's cycles. ``make fit-rc-check`` on r12g read a mean absolute difference of 0
 its bar of 0.1 ns (0.157 ns on r12f), with a mean difference of -0.193 ns: the estimate under the
 values fitted on r12-base now reads worse than the extraction on 98 of the 100 endpoints, with
 0.113 ns rms about that mean. The item stays open. A fit on r12g would move the estimate, and
-so every stage from placement on, and was not tried in this run.
+so every stage from placement on, and was not tried in this run. Run r12h follows
+(runs/release12-r12h.rst).

@@ -536,6 +536,30 @@ routing's overflow and the detailed router's final violation count. Fill is not 
      - 49,920
      - 939,518
      - release12-r12g
+   * - r12h
+     - the same, setup margin 0.1 ns at global route (commit 2f8869d)
+     - ``make signoff`` in a clean clone of 2f8869d; 113 MHz SIGNOFF PASS (``--release``), cell area
+       939,251 um2, 39.075 mW; at 8.5106 ns -0.043 ns
+     - +0.296
+     - 0.0
+     - +0.028
+     - 0
+     - 0
+     - 49,896
+     - 939,251
+     - release12-r12h
+   * - r12h-eco
+     - the same
+     - ECO round of 9046a47 at 8.5106 ns from -0.043 ns, 12 instances touched: 117.5 MHz
+       revision, SIGNOFF PASS (``--release``), 39.779 mW
+     - +0.104
+     - 0.0
+     - +0.030
+     - 0
+     - 0
+     - 49,899
+     - 939,337
+     - release12-r12h
 
 Before the ECO round signoff-4's database read -0.319 ns (TNS -6.2) at 8.5106 ns. At 8.5106 ns, full-7 read -0.406 ns (TNS -3.9), full-6 read -0.306 ns (TNS -0.6), full-5 read -0.604 ns (TNS -232.7), full-3 read -9.816 ns (TNS -25,787.9), full-4 -6.450 ns (TNS -11,101.7) and the
 release run -8.308 ns (TNS -15,057.8). The cell counts of the trial syntheses are in the record

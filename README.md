@@ -10,9 +10,9 @@ registers (GATHER_CONFLICTS, EVENT_CYCLES_MAX) on a register port. It is a flat 
 SG13G2, built for 113 MHz, and its 117.5 MHz revision is made by timing ECO rounds on the routed
 113 MHz database.
 
-![Routed layout, 4.96 mm by 1.06 mm](runs/release12-r12g.png)
+![Routed layout, 4.96 mm by 1.06 mm](runs/release12-r12h.png)
 
-The picture is the GDS of release 1.2's 113 MHz layout (run r12g, runs/release12-r12g.rst):
+The picture is the GDS of release 1.2's 113 MHz layout (run r12h, runs/release12-r12h.rst):
 twelve ring banks in two rows, the three pointer tables in one row across the channel, split by
 the center gap, at release 1.0's outline.
 
@@ -23,42 +23,33 @@ event data (runs/release12-mends.rst, runs/release12-r12f.rst), at the outline a
 release 1.0, with clock gates in the RTL on the register groups that hold most cycles and a
 clock tree sized to the slew limit (doc/power.rst).
 
-Run r12g built commit 90267d8 with one `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder in a clean clone (runs/release12-r12g.rst). The 113 MHz design passes every check
-of `signoff/samoa_roi.toml` and meets its cell area goal at 939,518 um2. That run still read
-FAIL, only because the area goal's row was still in signoff/pending. Commit f31959d removed it,
-and the `--release` run on the same build then gave SIGNOFF PASS (30 checks passed).
+Run r12h built commit 2f8869d with one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder in a clean clone (runs/release12-r12h.rst). Both revisions pass sign-off, and both
+`--release` runs of that `make signoff` gave SIGNOFF PASS (30 checks at 113 MHz, 31 at
+117.5 MHz). The 113 MHz design meets its cell area goal at 939,251 um2. At 8.5106 ns its database
+reads -0.043 ns, and the ECO round sizes 6 cells, moves 3 and adds 3 (12 of 49,911 instances,
+0.024%) to reach +0.104 ns. Release 1.2 is signed off at both clocks.
 
-At 8.5106 ns the same database reads +0.133 ns, so the ECO round sizes no cell and the 117.5 MHz
-revision is the 113 MHz layout, file for file. Its sign-off passes every check but two that
-signoff 1.6d cannot judge on such a revision: frozen stops because its start is the final
-layout, and the goal on instances touched needs that check's counts. Both stand in
-signoff/pending as `tool:` rows, and `make eco-unchanged-check` stands in for them (0 of 49,935
-instances touched, database, DEF and netlist equal to the start's). The revision is therefore not
-signed off by the command (SIGNOFF OPEN, 29 checks passed), and release 1.2 is signed off at
-113 MHz only. The revision's
-`--release` run passed the other 29 checks and failed on those two open items.
-
-| Target | Limit or goal | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) | 1.2, 113 MHz (r12g) | 1.2, 117.5 MHz (r12g) |
+| Target | Limit or goal | 1.1, 113 MHz (r11-h) | 1.1, 117.5 MHz (r11-h) | 1.2, 113 MHz (r12h) | 1.2, 117.5 MHz (r12h) |
 |---|---|---|---|---|---|
 | Throughput, 4,096-hit event | at most 2,260 cycles | 2,067 cycles | 2,067 cycles | 2,067 cycles | 2,067 cycles (bench, RTL) |
 | Read latency without contention | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles (bench, RTL) |
-| Setup, slow corner, with OCV | WNS 0 or better | +0.123 ns | +0.120 ns | +0.472 ns | +0.133 ns at 8.5106 ns |
-| Hold, both corners | 0 or better | +0.047 ns fast, +0.116 ns slow | +0.043 ns fast, +0.116 ns slow | +0.031 ns fast, +0.036 ns slow | +0.031 ns fast, +0.036 ns slow |
+| Setup, slow corner, with OCV | WNS 0 or better | +0.123 ns | +0.120 ns | +0.296 ns | +0.104 ns at 8.5106 ns |
+| Hold, both corners | 0 or better | +0.047 ns fast, +0.116 ns slow | +0.043 ns fast, +0.116 ns slow | +0.028 ns fast, +0.034 ns slow | +0.030 ns fast, +0.034 ns slow |
 | Static IR drop | 3% per rail | 0.15% (1.8 mV) | 0.16% (1.9 mV) | 0.15% (1.83 mV) | 0.16% (1.90 mV) |
 | Power on the workload | at most 60.2 mW and 61.8 mW | 70.8 mW | 72.7 mW | 39.1 mW | 39.8 mW |
-| Cell area | at most 940,287 um2 at 113 MHz | 940,287 um2 | 940,463 um2 | 939,518 um2 | 939,518 um2 |
-| ECO instances touched | at most 4% (timing ECO) | 6.8% against 1.0 | 6.8% against 1.0 | | none, the round is not taken (own count) |
+| Cell area | at most 940,287 um2 at 113 MHz | 940,287 um2 | 940,463 um2 | 939,251 um2 | 939,337 um2 |
+| ECO instances touched | at most 4% (timing ECO) | 6.8% against 1.0 | 6.8% against 1.0 | | 0.024% (12 of 49,911) |
 | Outline and pins | release 1.0's | 4,957.92 by 1,058.40 um | the same | the same, LEF pins equal to 1.1's | the same |
-| Cells | 31,000 planned | 35,263 at synthesis, 50,700 placed | 50,720 placed | 35,878 at synthesis, 49,920 placed | 49,920 placed |
-| Sign-off | SIGNOFF PASS | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) | OPEN on two `tool:` items, all else passes |
+| Cells | 31,000 planned | 35,263 at synthesis, 50,700 placed | 50,720 placed | 35,878 at synthesis, 49,896 placed | 49,899 placed |
+| Sign-off | SIGNOFF PASS | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) | PASS (`--release`) |
 
 Power and IR drop are on the bench's workload at the typical corner, and throughput is the
 longest event of that workload. Power by sign-off's groups, for release 1.1's function at
 113 MHz through the flow before the clock work (r12-base, runs/release12-power.rst) and for
-r12g:
+r12h:
 
-| Group | r12-base (mW) | r12g, 113 MHz (mW) | r12g, 117.5 MHz (mW) |
+| Group | r12-base (mW) | r12h, 113 MHz (mW) | r12h, 117.5 MHz (mW) |
 |---|---|---|---|
 | Clock network (`clock_power_mw`) | 21.8 | 9.4 | 9.7 |
 | Registers (`sequential_power_mw`) | 25.7 | 11.1 | 11.4 |
@@ -66,12 +57,9 @@ r12g:
 | Logic (`combinational_power_mw`) | 6.5 | 4.8 | 4.8 |
 | Total (`power_mw`) | 70.6 | 39.1 | 39.8 |
 
-Open items, in signoff/pending:
-
-- The ECO revision's frozen check and its goal on instances touched, above (`tool:` rows).
-- `make fit-rc-check` fails on r12g with a mean absolute difference of 0.196 ns against its bar
-  of 0.1 ns. The global-route estimate now reads worse than the extraction on 98 of the 100
-  worst endpoints.
+Open item, in signoff/pending: `make fit-rc-check` fails on r12h with a mean absolute
+difference of 0.174 ns against its bar of 0.1 ns. The global-route estimate reads worse than the
+extraction on 93 of the 100 worst endpoints, since it overstates the wire of short nets.
 
 doc/power.rst describes the gating and the clock tree as built, with r12d's power by kind, and
 runs/release12-power.rst keeps the analysis and the trial layouts r12a and r12b.
@@ -163,9 +151,9 @@ Outside CI:
   revision's own checks (`make scan-shift-eco`, `make xcheck-eco`, `make clock-report-eco`,
   `make eco-unchanged-check` and its bad case) and views. Both revisions are then run with
   `--release`, side by side. The sign-off runs queue in two lanes, one for each clock, so that at
-  most two run at once. In run r12g the build and both sign-offs with their checks and views took
-  2 h 55 min and held at most 31.5 GB of the machine's 47 GB. DRC took 90 and 86 minutes in the
-  two sign-offs side by side, and 21 and 22 minutes in the release runs. `make signoff-base`,
+  most two run at once. In run r12h the build, both sign-offs with their checks and views, and both
+  release runs took 3 h 31 min and held at most 33.8 GB of the machine's 47 GB. DRC took 110 minutes
+  in each of the two sign-offs side by side, and 20 and 21 minutes in the release runs. `make signoff-base`,
   `make signoff-revision`, `make signoff-release-base` and `make signoff-release-revision` run
   the parts on their own.
   `SIGNOFF_FLAGS=--record` adds the runs to runs/signoff.csv.
