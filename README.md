@@ -138,9 +138,8 @@ The test command is `.ci/run`, which runs:
   filter's set register behind the surviving mutants that the pins cannot show, each with its
   bad case (doc/testplan.rst, Surviving mutants)
 
-A run of `.ci/run` in a clean clone of commit e73e32b with an empty HOME on 7 of the 15 cores,
-beside a sign-off run, passed all eight steps in 26 minutes 13 seconds, 9.6 minutes of them in
-`make proofs`.
+A run of `.ci/run` in a clean clone of commit 654fcb9 with an empty HOME passed all eight steps
+in 21 minutes 3 seconds.
 
 Outside CI:
 
